@@ -40,12 +40,14 @@ Clocks and resets
 
 All clocks run during reset. Each reset is taken through a two-stage synchroniser
 in its own domain, for assertion and release alike, and all logic behind it uses a
-synchronous reset. A domain's logic is in reset from the first of its edges that
-samples its reset pin low until two of its edges after the first one that samples
-it high. While a domain is in reset every ready or valid output that it drives is
-low (``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
+synchronous reset. Take E0 as the first edge of a domain's clock that samples its
+reset pin low and R0 as the first that samples it high. The ``cfg_clk`` and
+``fabric_clk`` logic is in reset from edge E0+2 and runs normally from edge R0+2.
+The ``core_clk`` logic, top and slices alike, takes one more registered stage on
+its way to the slices and so is in reset from E0+3 and runs from R0+3.
+While a domain is in reset every ready or valid output that it drives is low (``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
 ``axi_rvalid`` and ``irq`` for ``cfg_clk``), and ``through_out`` is all zeros for
-``fabric_clk``.
+``fabric_clk``. The outputs follow the logic, so they drop after edge E0+2.
 
 What each reset does alone:
 
@@ -63,13 +65,16 @@ What each reset does alone:
        STATUS.core_ready is 0 until every walk has ended. An AXI access that needs
        the core domain (a slice window or a snapshot) while it is in reset or
        walking completes with SLVERR, and so does an access that was waiting for the
-       core domain when the reset began. The ``cfg_clk`` registers (IRQ_STATUS,
-       IRQ_MASK, SECOND_COUNT) keep their values.
+       core domain when the reset began. The snapshot holding register is
+       cleared. A ``second_tick`` during the reset itself is lost without a
+       cause; one during the walk raises cause 13. The ``cfg_clk`` registers
+       (IRQ_STATUS, IRQ_MASK, SECOND_COUNT) keep their values.
    * - ``cfg_rst_n``
      - Clears the AXI slave, IRQ_STATUS, IRQ_MASK and SECOND_COUNT. An access
        in flight is abandoned without a response. Core-domain work already
-       started finishes, and its answer is discarded. Monitoring is not
-       disturbed.
+       started finishes, and its answer is discarded. Causes raised during the
+       reset are lost, and a second moved during it is not counted in
+       SECOND_COUNT. Monitoring is not disturbed.
    * - ``fabric_rst_n``
      - Clears the three through-bus register stages.
 

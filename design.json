@@ -1,0 +1,56 @@
+{
+  "top": "tcm_bank",
+  "files": [
+    "rtl/tcm_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_context.sv",
+    "rtl/sram_level.sv",
+    "rtl/sram_snapshot.sv",
+    "rtl/tap_input.sv",
+    "rtl/bip_fold.sv",
+    "rtl/frame_context.sv",
+    "rtl/overhead_extract.sv",
+    "rtl/event_queue.sv",
+    "rtl/level_lane.sv",
+    "rtl/level_engine.sv",
+    "rtl/host_access.sv",
+    "rtl/snapshot_port.sv",
+    "rtl/slice_control.sv",
+    "rtl/tcm_slice.sv",
+    "rtl/tap_retime.sv",
+    "rtl/through_bus.sv",
+    "rtl/axi_slave.sv",
+    "rtl/register_file.sv",
+    "rtl/second_engine.sv",
+    "rtl/irq_summary.sv",
+    "rtl/tcm_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "cfg_clk", "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "fabric_clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "cfg_rst_n", "active": "low", "sync": false},
+    {"port": "fabric_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "tcm_bank_tb",
+    "files": ["tb/tcm_bank_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tcm_model.py",
+  "macros": ["fakeregfile_128x64", "fakeram_256x128", "fakeram7_256x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/tcm_bank.toml", "sdc": ["constraints/tcm_bank.func.sdc"]},
+  "goal": {"figure": "bench_tap_gbps", "claimed": 1024},
+  "lineage": {"kind": "own", "documents": []}
+}
