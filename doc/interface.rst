@@ -143,8 +143,10 @@ an unmapped address, a write to a read-only address and any access that the core
 domain cannot serve completes with SLVERR (2'b10) and read data 0; all else
 completes with OKAY. A register access completes within 4 ``cfg_clk`` cycles of
 the handshake; an access to a slice or a snapshot holds the response until the
-core domain answers, which takes at most 300 ``core_clk`` cycles under the rated
-event load (the level engine has priority over host accesses).
+core domain answers. Because the level engine has priority over host accesses,
+that takes at most 700 ``core_clk`` cycles under the rated event load, whose 320
+events keep the engine busy for about 640 cycles before the access and the
+crossing.
 
 Address map
 ~~~~~~~~~~~

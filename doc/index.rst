@@ -1,0 +1,10 @@
+tcm_bank
+========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
+   integration
