@@ -13,6 +13,7 @@
     "rtl/frame_context.sv",
     "rtl/overhead_extract.sv",
     "rtl/event_queue.sv",
+    "rtl/level_defects.sv",
     "rtl/level_lane.sv",
     "rtl/level_engine.sv",
     "rtl/host_access.sv",
@@ -23,34 +24,88 @@
     "rtl/through_bus.sv",
     "rtl/axi_slave.sv",
     "rtl/register_file.sv",
+    "rtl/core_bridge.sv",
     "rtl/second_engine.sv",
     "rtl/irq_summary.sv",
     "rtl/tcm_bank.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "fabric_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "fabric_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tcm_bank_tb",
-    "files": ["tb/tcm_bank_tb.sv"],
+    "files": [
+      "tb/tcm_bank_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_alone",
+      "+test=reset_min",
+      "+test=crossing",
+      "+test=envelope",
+      "+test=levels",
+      "+test=snapshot",
+      "+test=through"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tcm_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128", "fakeram7_256x256"],
+  "macros": [
+    "tcm_slice",
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tcm_bank.toml", "sdc": ["constraints/tcm_bank.func.sdc"]},
-  "goal": {"figure": "bench_tap_gbps", "claimed": 1024},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tcm_bank.toml",
+    "sdc": [
+      "constraints/tcm_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tap_gbps",
+    "claimed": 1024
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -280,7 +280,7 @@ Expected and configuration entry (128 bits):
    * - ``[119+L]``
      - dTIM enabled for level L
    * - ``[127:126]``
-     - Zero
+     - Zero; writes to them are ignored
 
 Running signature entry (128 bits):
 
@@ -497,24 +497,28 @@ Per level and frame
   is BIAE and counts nothing. STAT, BDI and (TCM only) BIAE each pass through a
   persistency filter: a value received in the same way as the last one adds one to
   the repeat count, another value restarts it at 0 and becomes the last received.
-  A value is accepted once received 3 times in a row (STAT, BIAE) or 5 times (BDI).
-  Accepted STAT becomes known at its first acceptance.
+  A value is accepted once received 3 times in a row (STAT, BIAE) or 5 times (BDI),
+  and the repeat count then stays at 2 (STAT, BIAE) or 4 (BDI). Accepted STAT
+  becomes known at its first acceptance. A cleared filter holds 0 as last received
+  with a repeat count of 0, which counts as one reception of 0, so a STAT of 000
+  straight after a clear is accepted at its second reception.
 * TTI byte: with MFAS[5:0] = k, bytes k = 0 to 31 are SAPI and DAPI. At k = 0 the
   running signature restarts from 0xFFFF; each byte of k = 0 to 31 updates it as
   CRC-16 with polynomial 0x1021, most significant bit first, with no reflection
   and no final XOR (the check value of "123456789" is 0x29B1). After byte 31 the
   signature is compared with the expected one if dTIM is enabled: a mismatch
   raises the dTIM state by one up to 3, a match returns it to 0. With dTIM
-  disabled the state is 0.
+  disabled the compare after byte 31 returns the state to 0.
 * PM&TCM byte: the first one after a clear only primes the previous DM bits. Each
   later one compares each monitored level's DM bit with its previous value; the
   levels that differ have toggled. Toggles set their toggle-seen bits. If the time
   is not valid, the slice time of the event is stored with the mask of the levels
   that toggled and the time becomes valid; otherwise the overrun bit is set.
 
-The slice time counts ``core_clk`` cycles from the end of the core reset. The time
-stored for a toggle is the slice time at which its word reached the slice's tap
-pins, plus a fixed offset that is the same for every word.
+The slice time counts ``core_clk`` cycles and is 0 in the first cycle in which the
+slice runs after its reset. The time stored for a toggle is the slice time of the
+cycle in which its word was on the slice's tap pins, which is two cycles after it
+was on the block's ``tapN_`` pins.
 
 Event queue and level engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

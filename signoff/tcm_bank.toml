@@ -1,0 +1,55 @@
+# tcm_bank: the block's top level with its four tcm_slice partitions
+include = "signoff/tcm_bank.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/tcm_bank/synth.v"
+odb = "build/tcm_bank/final.odb"
+gds = "build/tcm_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcm_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcm_bank.shift.sdc"]
+
+[[macro]]
+name = "tcm_slice"
+lef = "build/tcm_slice/views/tcm_slice.lef"
+gds = "build/tcm_slice/final.gds"
+lib = { slow = "build/tcm_slice/views/tcm_slice_SS.lib", typical = "build/tcm_slice/views/tcm_slice_TT.lib", fast = "build/tcm_slice/views/tcm_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Each reset pin enters a two-stage synchroniser in its own domain.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asynchronous to every clock, synchronised on both edges in their domain"
+
+# In test the reset pins reach the registers through the bypass mux.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers so the tester drives the resets directly"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
