@@ -1,0 +1,115 @@
+# tcm_bank implementation flow. Each stage is run again only when the
+# content of one of its inputs has changed (flow/stamp.py).
+
+LEVEL ?= tcm_slice
+NUM_THREADS ?= 8
+
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+export LEVEL NUM_THREADS
+export TECH_DIR := $(CURDIR)/build/tech
+export BUILD_DIR := $(CURDIR)/build/$(LEVEL)
+
+STAMP = $(PYTHON) flow/stamp.py $(BUILD_DIR)/stamps
+OPENROAD_RUN = $(OPENROAD) -no_splash -no_init -exit -threads $(NUM_THREADS)
+OPENROAD_PYTHON = $(OPENROAD) -python -no_splash -no_init -exit -threads $(NUM_THREADS)
+
+SETTINGS = $(BUILD_DIR)/settings.tcl
+RTL = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.rtl_files)
+SDC_FUNC = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.sdc_func)
+SDC_SHIFT = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.sdc_shift)
+TECH = $(TECH_DIR)/tech.json $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
+
+# The top is built on its partition's views, which the partition's own
+# build writes first, and has floorplan and grid scripts of its own.
+ifeq ($(LEVEL),tcm_bank)
+PARTITION = tcm_slice
+PARTITION_VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(CURDIR)/build/$(PARTITION)/views/$(PARTITION)$(suffix))
+FLOORPLAN_PY = flow/floorplan_top.py
+PDN_TCL = flow/pdn_top.tcl
+else
+FLOORPLAN_PY = flow/floorplan.py
+PDN_TCL = flow/pdn.tcl
+endif
+COMMON = flow/common.tcl $(SETTINGS) $(TECH) $(PARTITION_VIEWS)
+
+# the stage whose database a partition's views are written from
+VIEWS_STAGE ?= place
+VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(BUILD_DIR)/views/$(LEVEL)$(suffix))
+
+.PHONY: all tech settings synth floorplan pdn scan place report check views partition-views clean clean-level
+all: report check
+
+# technology set-up, common to every level
+tech:
+	@$(STAMP)/tech --in flow/tech.py $(FLOW_HOME)/platforms/asap7/config.mk \
+	  $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  --out $(TECH) -- $(PYTHON) flow/tech.py --out $(TECH_DIR)
+
+# synthesis reads only its own sections, so that floorplan changes leave it alone
+settings:
+	@$(PYTHON) flow/settings.py $(LEVEL) tcl $(SETTINGS)
+	@$(PYTHON) flow/settings.py $(LEVEL) tcl $(BUILD_DIR)/settings_synth.tcl design synth
+
+synth: tech settings $(if $(PARTITION),partition-views)
+	@$(STAMP)/synth --in flow/synth.tcl flow/abc_delay.script $(BUILD_DIR)/settings_synth.tcl $(TECH) $(RTL) \
+	  $(PARTITION_VIEWS) \
+	  --out $(BUILD_DIR)/synth.v --log $(BUILD_DIR)/logs/synth.log \
+	  -- $(YOSYS) -q -c flow/synth.tcl
+
+floorplan: synth
+	@$(STAMP)/floorplan --in flow/floorplan.tcl $(FLOORPLAN_PY) flow/finish_floorplan.tcl $(COMMON) \
+	  $(SDC_FUNC) $(BUILD_DIR)/synth.v \
+	  --out $(BUILD_DIR)/floorplan.odb --log $(BUILD_DIR)/logs/floorplan.log \
+	  -- sh -c '$(OPENROAD_RUN) flow/floorplan.tcl && \
+	    $(OPENROAD_PYTHON) $(FLOORPLAN_PY) && \
+	    $(OPENROAD_RUN) flow/finish_floorplan.tcl'
+
+pdn: floorplan
+	@$(STAMP)/pdn --in $(PDN_TCL) $(COMMON) $(BUILD_DIR)/floorplan.odb \
+	  --out $(BUILD_DIR)/pdn.odb --log $(BUILD_DIR)/logs/pdn.log \
+	  -- $(OPENROAD_RUN) $(PDN_TCL)
+
+scan: pdn
+	@$(STAMP)/scan --in flow/scan.py $(COMMON) $(BUILD_DIR)/pdn.odb \
+	  --out $(BUILD_DIR)/scan.odb --log $(BUILD_DIR)/logs/scan.log \
+	  -- $(OPENROAD_PYTHON) flow/scan.py
+
+place: scan
+	@$(STAMP)/place --in flow/place.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/scan.odb \
+	  --out $(BUILD_DIR)/place.odb --log $(BUILD_DIR)/logs/place.log \
+	  -- $(OPENROAD_RUN) flow/place.tcl
+
+report: place
+	@$(STAMP)/report --in flow/report.tcl flow/report_layout.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT) \
+	  $(BUILD_DIR)/place.odb \
+	  --out $(BUILD_DIR)/reports/place_func.summary.txt $(BUILD_DIR)/reports/place_shift.summary.txt \
+	  $(BUILD_DIR)/reports/place_layout.txt $(BUILD_DIR)/reports/$(LEVEL)_place.png \
+	  --log $(BUILD_DIR)/logs/report.log \
+	  -- sh -c 'MODE=func STAGE=place $(OPENROAD_RUN) flow/report.tcl && \
+	    MODE=shift STAGE=place $(OPENROAD_RUN) flow/report.tcl && \
+	    STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -gui flow/report_layout.tcl'
+
+# Abstract and Liberty of a partition, each corner in a session of its own,
+# since with several corners loaded every view gets the slow clock-to-output
+views: $(VIEWS_STAGE)
+	@$(STAMP)/views --in flow/views.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/$(VIEWS_STAGE).odb \
+	  --out $(VIEWS) --log $(BUILD_DIR)/logs/views.log \
+	  -- sh -c 'for corner in ss tt ff; do \
+	    CORNER=$$corner STAGE=$(VIEWS_STAGE) $(OPENROAD_RUN) flow/views.tcl || exit 1; done'
+
+partition-views:
+	@$(MAKE) --no-print-directory LEVEL=$(PARTITION) views
+
+# floorplan and scan targets of the placed design; always run
+check: report
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(LEVEL) $(BUILD_DIR)/place.odb
+	$(OPENROAD_PYTHON) scripts/check_flow.py $(LEVEL) $(BUILD_DIR)
+
+clean-level:
+	rm -rf $(BUILD_DIR)
+
+clean:
+	rm -rf build/tech build/tcm_slice build/tcm_bank

@@ -1,0 +1,64 @@
+# Settings, kit and corners for every OpenROAD stage
+set build $::env(BUILD_DIR)
+source $build/settings.tcl
+source $::env(TECH_DIR)/tech.tcl
+set top $cfg(design,top)
+set_thread_count $::env(NUM_THREADS)
+file mkdir $build/reports
+
+# The kit's cells carry timing groups on output pins, which OpenSTA skips
+suppress_message STA 1212
+
+# Hardened partitions are read from the views in their own build
+set partitions {}
+if {[info exists cfg(design,partitions)]} {
+  set partitions $cfg(design,partitions)
+}
+
+proc partition_view {partition suffix} {
+  global build
+  return [file dirname $build]/$partition/views/$partition$suffix
+}
+
+proc read_kit {} {
+  global tech partitions
+  read_lef $tech(tech_lef)
+  foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
+    read_lef $lef
+  }
+  foreach partition $partitions {
+    read_lef [partition_view $partition .lef]
+  }
+}
+
+# Cells are read ahead of the SRAM views in every corner, so that the
+# session keeps the cells' ps and fF.
+proc read_corners {corners} {
+  global tech partitions
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $tech(libs,$corner) {
+      read_liberty -corner $corner $lib
+    }
+    foreach partition $partitions {
+      read_liberty -corner $corner [partition_view $partition _[string toupper $corner].lib]
+    }
+  }
+}
+
+proc set_estimates {} {
+  global tech cfg
+  source $tech(rc)
+  set_routing_layers -signal $cfg(place,min_layer)-$cfg(place,max_layer) \
+    -clock $cfg(place,clock_min_layer)-$cfg(place,max_layer)
+  set_dont_use $tech(dont_use)
+}
+
+# The flow leaves scan_en and test_mode free, so that the scan and test
+# paths are timed and repaired with the functional ones.
+proc read_flow_sdc {} {
+  global cfg
+  read_sdc $cfg(design,sdc_func)
+  unset_case_analysis [get_ports $cfg(scan,enable)]
+  unset_case_analysis [get_ports test_mode]
+}

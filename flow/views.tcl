@@ -1,0 +1,58 @@
+# Abstract and timing views of a partition, one corner a session
+source [file dirname [info script]]/common.tcl
+
+set corner $::env(CORNER)
+set stage $::env(STAGE)
+set views $build/views
+file mkdir $views
+
+# Synthesis splits the ports into escaped names such as tap_data\[0\]. They
+# are renamed to plain bus bits on a private copy before the timing
+# network is built, so that both views carry buses, as the top's netlist
+# connects them.
+set private [odb::dbDatabase_create]
+odb::read_db $private $build/$stage.odb
+foreach bterm [[[$private getChip] getBlock] getBTerms] {
+  set name [$bterm getName]
+  set bit [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+  if {$bit ne $name} {
+    $bterm rename $bit
+  }
+}
+odb::write_db $private $views/${top}_$corner.odb
+odb::dbDatabase_destroy $private
+
+read_db $views/${top}_$corner.odb
+file delete $views/${top}_$corner.odb
+read_corners [list $corner]
+
+# The views are written from the functional SDC without its input driver.
+# write_timing_model would count that cell into every arc, and the top
+# puts its own drivers on these ports.
+set source_sdc [open $cfg(design,sdc_func)]
+set view_sdc [open $views/${top}_views.sdc w]
+foreach line [split [read $source_sdc] \n] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $view_sdc $line
+  }
+}
+close $source_sdc
+close $view_sdc
+read_sdc $views/${top}_views.sdc
+
+# Ideal clocks until the tree is built; a routed database brings its SPEF
+source $tech(rc)
+if {[file exists $build/$stage.spef]} {
+  read_spef $build/$stage.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -scene $corner -library_name ${top}_[string toupper $corner] \
+  $views/${top}_[string toupper $corner].lib
+
+# one abstract serves every corner
+if {$corner eq $tech(slow)} {
+  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+}
