@@ -434,12 +434,19 @@ the one whose slice cell count lies nearest the planned 22,000 cells is kept.
      - Kept
    * - 7
      - One evaluator per level
-     - open, from the first synthesis in ``runs/``
-     - open
+     - 48,425
+     - no
    * - 4
      - Lanes serve either row through a row select
-     - open, from the first synthesis in ``runs/``
-     - open
+     - 47,825
+     - yes
+
+The counts are the flow's mapped cells (``runs/001_slice_synthesis.rst``). The
+slice is more than twice the planned 22,000 cells because the event queue holds
+144 entries of 96 bits in flops: 13,824 flops and a 144-way read select, about
+35,000 cells of the total. The block therefore comes to about 4 x 49,700 placed
+slice cells plus the top's own 11,400 at synthesis, some 210,000 instances rather
+than the 102,000 first estimated. The lane count moves the total by about 1%.
 
 Slice outline and die
 ~~~~~~~~~~~~~~~~~~~~~
@@ -456,8 +463,12 @@ first synthesis of the full slice:
   width is sqrt(1.5 A) and the height sqrt(A / 1.5), rounded up until three SRAM
   pairs, their channels and the register files fit, and snapped to the row grid.
 
-The first placement checks the estimate, and 53% is judged on the placed and routed
-slice. The die is two slice widths plus the channel between them, by two slice
+The first synthesis gave 16,503 um2 with macros, about 7,500 um2 of cells, which
+makes the core (1.2 x 7,500 + 8,989) / 0.52 = 34,600 um2. Rounded for the macro
+pairs and the row grid this became a core of 233.82 x 155.79 um (36,427 um2) in a
+die of 238.14 x 160.11 um, which placed at 50.1% before the clock tree
+(``runs/002_slice_place.rst``). The first placement checks the estimate, and 53% is
+judged on the placed and routed slice. The die is two slice widths plus the channel between them, by two slice
 heights plus the spine. The outline is set in ``flow/tcm_slice.toml``, and the
 synthesis, placement and die figures are recorded in ``runs/``.
 
