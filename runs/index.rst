@@ -1,0 +1,46 @@
+Runs
+====
+
+Every run that decided something, with its record. Timing is at SS with the
+mode's SDC; figures that involve an SRAM rest on its typical-only view and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``001_slice_synthesis``
+     - tcm_slice
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,503 um2 with macros
+   * - ``002_slice_place``
+     - tcm_slice
+     - placement
+     - +53.7
+     - 0
+     - +12.7 (ideal clocks)
+     - not routed
+     - not run
+     - core 36,427 um2, 50.1%
+   * - ``003_bench_mutants``
+     - tcm_bank
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22 of 30 mutants

@@ -1,0 +1,88 @@
+# tcm_bank
+
+`tcm_bank` is the ODU path and tandem-connection monitor bank of a 4.8 Tb/s OTN
+switch, on ASAP7 at 1.0 GHz. It watches one sixth of the switch's ODU traffic
+without touching it: four copies of the hardened partition `tcm_slice` each take
+one 256-bit tap word a cycle and keep 256 channel contexts with seven monitored
+levels (PM and TCM1 to TCM6), and the top level retimes the taps, runs the
+AXI4-Lite registers, moves the error counters into snapshot SRAMs once a second,
+raises interrupts and carries another block's 640-bit through bus from west to
+east. The block holds 36 SRAM macros.
+
+![tcm_slice after placement](runs/img/tcm_slice_place.png)
+
+The design is **not signed off**. No level has reached routing yet.
+
+## Targets and results
+
+Figures come from the run records in `runs/` and the commit named there.
+
+| Target | Bound | Measured | Run |
+|---|---|---|---|
+| Tap throughput | 1,024 Gb/s | 1,024 Gb/s (`FIGURE tap_gbps`) | signoff bench, commit `1c54163` |
+| Testbench on RTL | 8 runs pass | 8 of 8 pass | signoff bench, commit `1c54163` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 73% of 30 (open), control passes | `runs/003_bench_mutants.rst` |
+| Slice WNS at placement, SS, func | >= -50 ps | +53.7 ps | `runs/002_slice_place.rst` |
+| Slice utilisation | 53% placed and routed | 50.1% at placement | `runs/002_slice_place.rst` |
+| Slice outline | about 1.5:1 | 233.82 x 155.79 um core | `runs/002_slice_place.rst` |
+| SLVT share, slice | at most 28% | 10.1% | `runs/002_slice_place.rst` |
+| Slice cells | plan 22,000, `cells = 44000` | 47,825 mapped (over, see below) | `runs/001_slice_synthesis.rst` |
+| Top's own cells | plan 14,000, `cells = 28000` | 11,437 at synthesis | top RTL synthesis, commit `aa97027` |
+| Top WNS at placement | >= -50 ps | open | |
+| Setup, hold, IR, DRC, LVS at sign-off | locked limits | not run | |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/`), the RTL of both levels, the reference model
+and the self-checking testbench, the constraints of both levels in both modes,
+the flow through placement of the slice, the floorplan and flow checks, and the
+early sign-off run of the slice.
+
+Open, each with its figure in `signoff/pending` or below:
+
+- Mutants: 22 of 30 caught at the top level; the testbench is being extended to
+  check the content of deep queue entries and the snapshot's dropped flag.
+- The slice is 47,825 cells against the planned 22,000 and the limits' setting of
+  44,000, because the 144-entry event queue that the rated aligned burst needs is
+  held in flops. The specification gives the derivation.
+- The slice's placement shows a routability estimate of 1.34, so routing on M1
+  to M5 is the main risk ahead.
+- Clock trees, routing, scan stitching, hand-off views from a routed slice, and
+  every sign-off check past the function and early groups have not run.
+
+## Building
+
+Tools the project needs, all as installed on the build machine: `signoff` (the
+project's sign-off command; only its SIGNOFF PASS signs a level off), Yosys with
+`read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, GNU make
+and Python 3.11. The ASAP7 platform is read where it lies in
+`$FLOW_HOME/platforms/asap7`.
+
+| Command | Result |
+|---|---|
+| `make LEVEL=tcm_slice place` | the slice through synthesis, floorplan, grid, scan flops and placement in `build/tcm_slice/` |
+| `make LEVEL=tcm_slice check` | the placement reports, the floorplan check and the flow gate |
+| `make LEVEL=tcm_bank place` | the top level on the slice's views |
+| `python3 model/tcm_model.py --selftest` | the reference model's own tests |
+| `python3 model/make_vectors.py` | regenerates `tb/vectors/` |
+
+The test command, which CI runs through `.ci/run`, is:
+
+    scripts/ci.sh
+
+It runs `signoff run --only lock,design,bench,mutants` on the top and
+`--only lock,design` on the slice, takes the slice through placement with its
+floorplan check and flow gate, and runs `signoff run --early` on both levels.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` has models of the three SRAMs |
+| `tb/`, `model/` | the top-level testbench, its vectors, and the Python reference model |
+| `constraints/` | SDC per level and mode |
+| `flow/` | the make stages, per-level settings and the technology set-up |
+| `scripts/` | CI, the floorplan check and the flow gate |
+| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | the run table and records |
