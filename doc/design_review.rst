@@ -7,7 +7,8 @@ then. A second review of the revised plan worked the event rate, the resets and 
 clock pins through again and found R11 to R15. Every fault below was accepted and
 the design changed. Where a later row changes an earlier fix, the earlier row says
 so. Bench runs are named as the testbench's ``+test=`` argument. A row stays open
-until every test or run in its last column exists and passes at sign-off.
+until every test or run in its last column exists and passes at sign-off. The
+bench runs pass on the RTL at commit ``1c54163`` (``runs/003_bench_mutants.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ until every test or run in its last column exists and passes at sign-off.
        revised by R11.
      - Bench run ``envelope`` (slice 0 at the rated calendar, slices 1 to 3 beyond
        it)
-     - open
+     - passes on RTL
    * - R2
      - After a core reset in mid-traffic, or at power-up, contexts, filters and
        counters are stale or random, which gives false errors, defects and
@@ -41,7 +42,7 @@ until every test or run in its last column exists and passes at sign-off.
      - Bench runs ``reset_alone`` and ``reset_min``, gate-level simulation from
        random start states, four-state simulation after reset (script not yet
        written)
-     - open
+     - RTL runs pass; gate-level and four-state open
    * - R3
      - A one-cycle ``core_clk`` pulse between two ``cfg_clk`` edges is not seen, so a
        cause is lost or an answer never arrives and AXI stalls. A one-cycle
@@ -51,7 +52,7 @@ until every test or run in its last column exists and passes at sign-off.
        and answers are toggle handshakes, and single-cycle causes are made sticky
        before the crossing.
      - Bench runs ``crossing`` and ``reset_min``
-     - open
+     - passes on RTL
    * - R4
      - An asynchronous reset assertion through an untimed tree reaches some flops a
        cycle before others, so an SRAM write can leave with a half-reset address.
@@ -60,15 +61,15 @@ until every test or run in its last column exists and passes at sign-off.
        reset with the clocks running, and each slice gets one registered core reset
        with a timed latency.
      - Bench run ``reset_min``, sign-off crossing check
-     - open
+     - RTL runs pass; crossing check open
    * - R5
      - An ODU4 has 856,388 blocks a second, so counters that never saturate need 20
        bits, and 14 of them do not fit a 256-bit snapshot word.
      - High
      - 18-bit saturating counters, which hold 30% of an ODU4's blocks, and a
        snapshot word of 14 counters and 4 flag bits.
-     - Bench run ``counter_saturation`` (not yet in the testbench)
-     - open
+     - Unit bench ``tb/level_lane_tb.sv``, which drives both counters to 262,143
+     - passes (unit bench, in CI)
    * - R6
      - Seven stamps in the 64-bit DM half leave 8 bits each, which wrap after 299 us
        at the ODU4 frame rate.
@@ -77,7 +78,7 @@ until every test or run in its last column exists and passes at sign-off.
        previous DM bit and a toggle-seen bit per level and an overrun bit. R15 adds
        the level mask.
      - Bench runs ``levels`` and ``snapshot``
-     - open
+     - passes on RTL
    * - R7
      - No row carries more than four levels, so the planned second pass never
        happens and three of seven lanes idle on every event.
@@ -86,7 +87,7 @@ until every test or run in its last column exists and passes at sign-off.
        share the lanes through a row select, and both are counted at the first
        synthesis.
      - Lane table in :doc:`specification`, first synthesis record in ``runs/``
-     - open
+     - closed
    * - R8
      - The two slice columns' pin groups are about 200 um apart, so four snapshot
        SRAMs in the middle of the spine leave two 266-bit buses running along the
@@ -113,7 +114,7 @@ until every test or run in its last column exists and passes at sign-off.
      - The outline is sized from the first placement, and 53% is judged on the
        placed and routed slice.
      - ``scripts/check_floorplan.py`` in CI, routed slice utilization in ``runs/``
-     - open
+     - placement passes; routed figure open
    * - R11
      - 160 aligned ODU0 channels with a straddling row 3 leave 137 events queued at
        the peak (114 when spread evenly over the round), more than 64 entries. A
@@ -123,7 +124,7 @@ until every test or run in its last column exists and passes at sign-off.
      - 144 entries of per-level flags with no merging, each part acting on its own
        bytes, and engine priority over host and snapshot accesses.
      - Bench run ``envelope``
-     - open
+     - passes on RTL
    * - R12
      - A core reset did not clear the frame contexts, which also hold whether a
        frame start was seen, so a channel caught mid-frame continued from a stale
@@ -133,7 +134,7 @@ until every test or run in its last column exists and passes at sign-off.
        accepted only after it.
      - Bench run ``reset_alone`` (frame starts during the reset, in the first cycle
        after it, in the walk and after it)
-     - open
+     - passes on RTL
    * - R13
      - A reset of one domain alone left a ``cfg_clk``/``core_clk`` handshake with
        unequal toggles, which gave a repeated write, a wrong read answered OKAY, or
@@ -143,7 +144,7 @@ until every test or run in its last column exists and passes at sign-off.
        handshake are held cleared while either is in reset, and an access pending
        when the core reset starts ends with SLVERR.
      - Bench runs ``reset_alone``, ``reset_min`` and ``crossing``
-     - open
+     - passes on RTL
    * - R14
      - Paths between ``core_clk`` and ``cfg_clk`` were signed off with no skew
        between their pins, although the chip delivers them on separate trees.
@@ -152,11 +153,11 @@ until every test or run in its last column exists and passes at sign-off.
        it to the setup and hold uncertainty between the two clocks in both
        directions.
      - ``constraints/tcm_bank.func.sdc``, sign-off timing at SS and FF
-     - open
+     - SDC and early check pass; sign-off timing open
    * - R15
      - When several levels toggle, the host cannot tell which level the single
        stored DM time belongs to.
      - Medium
      - A seven-bit mask of the levels that toggled at the stored time.
      - Bench run ``snapshot`` (TCM1 and TCM4 toggle in one frame)
-     - open
+     - passes on RTL

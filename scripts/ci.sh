@@ -5,9 +5,11 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 threads=${NUM_THREADS:-8}
 failed=0
+steps=0
 
 step() {
   echo "== $*"
+  steps=$((steps + 1))
   if ! "$@"; then
     echo "FAILED: $*"
     failed=$((failed + 1))
@@ -23,7 +25,21 @@ verdict() {
   [ "$status" -eq 0 ] && ! grep -q "^SIGNOFF FAIL" "$log"
 }
 
+lane_bench() {
+  # the level evaluator's unit bench, which reaches counter saturation
+  local root=$PWD
+  verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+    --top-module level_lane_tb --Mdir "$root/build/ci/lane" -o lane \
+    "$root/rtl/tcm_pkg.sv" "$root/rtl/level_defects.sv" "$root/rtl/level_lane.sv" \
+    "$root/tb/level_lane_tb.sv" > build/ci/lane_build.log 2>&1
+  build/ci/lane/lane | tee build/ci/lane_run.log | grep -v '^- '
+  [ "$(grep -v '^- ' build/ci/lane_run.log | tail -1)" = "BENCH PASS" ]
+}
+
 mkdir -p build/ci
+
+step python3 model/tcm_model.py --selftest
+step lane_bench
 
 step verdict build/ci/bank_function.log \
   signoff run signoff/tcm_bank.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_bank_function
@@ -38,6 +54,6 @@ step make LEVEL=tcm_bank NUM_THREADS="$threads" synth
 step verdict build/ci/bank_early.log \
   signoff run signoff/tcm_bank.toml --early build/tcm_bank/synth.v -j "$threads" --out build/signoff/ci_bank_early
 
-passed=$((6 - failed))
+passed=$((steps - failed))
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
