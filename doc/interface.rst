@@ -422,6 +422,9 @@ its earlier words are ignored. A word with ``tapN_sof`` and lane s puts lane s a
 row 1, column 1. A word without it continues 32 bytes on from the channel's
 previous word, and after row 4, column 3824 the position continues at row 1,
 column 1 of the next frame. Frame 1 of a channel starts at its first frame start.
+A frame start always ends the channel's previous frame at lane s: the bytes below
+lane s count towards that frame's BIP-8, whatever position the channel had
+reached, so a frame start that comes early or late realigns the channel at once.
 
 BIP-8
 ~~~~~

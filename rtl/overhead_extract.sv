@@ -66,15 +66,17 @@ module overhead_extract (
     input logic       bip_present,
     input logic [7:0] third,
     input logic       third_present,
-    input logic       tandem
+    input logic       tandem,
+    input logic       compare,
+    input logic [7:0] expected_bip
   );
     event_slot_t slot;
     logic [3:0]  bei;
     bei               = third[7:4];
     slot.tti_valid    = tti_present;
     slot.tti          = tti;
-    slot.bip_valid    = bip_present & position_compare;
-    slot.near_error   = bip_present & position_compare & (bip != position_bip);
+    slot.bip_valid    = bip_present & compare;
+    slot.near_error   = bip_present & compare & (bip != expected_bip);
     slot.status_valid = third_present;
     slot.far_error    = third_present & (bei != 4'd0) & (bei <= 4'd8);
     slot.biae         = third_present & tandem & (bei == 4'b1011);
@@ -91,10 +93,12 @@ module overhead_extract (
   for (genvar slot = 0; slot < 3; slot++) begin : level
     assign slots[slot] = row2 ? level_slot(column[11 - 3*slot], present[11 - 3*slot],
                                            column[12 - 3*slot], present[12 - 3*slot],
-                                           column[13 - 3*slot], present[13 - 3*slot], 1'b1)
+                                           column[13 - 3*slot], present[13 - 3*slot], 1'b1,
+                                           position_compare, position_bip)
                               : level_slot(column[10 - 3*slot], present[10 - 3*slot],
                                            column[11 - 3*slot], present[11 - 3*slot],
-                                           column[12 - 3*slot], present[12 - 3*slot], slot != 0);
+                                           column[12 - 3*slot], present[12 - 3*slot], slot != 0,
+                                           position_compare, position_bip);
   end
 
   always_comb begin
@@ -104,7 +108,8 @@ module overhead_extract (
   end
 
   assign slots[3] = row2 ? pm_tcm_slot
-                         : level_slot(column[1], present[1], column[2], present[2], column[3], present[3], 1'b1);
+                         : level_slot(column[1], present[1], column[2], present[2], column[3], present[3], 1'b1,
+                                      position_compare, position_bip);
 
   row_event_t formed;
   logic       carries;
@@ -123,6 +128,9 @@ module overhead_extract (
     end
   end
 
+  // An event is registered three clock edges after tap_input samples its word
+  // (read, update and this stage), the same for every word, and carries the
+  // time stamp present at that edge.
   always_ff @(posedge clk) begin
     if (!rst_n)
       event_valid <= 1'b0;
