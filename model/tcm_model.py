@@ -100,19 +100,13 @@ class Filter:
         self.count = 0
         self.accepted = 0
         self.known = 0
-        # receptions in a row beyond the acceptance point; the specification
-        # leaves the count's behaviour there open, so such counts are not checked
-        self.excess = False
 
     def receive(self, value):
         if value == self.last:
-            if self.count >= self.needed - 1:
-                self.excess = True
             self.count = min(self.count + 1, self.needed - 1)
         else:
             self.last = value
             self.count = 0
-            self.excess = False
         if self.count == self.needed - 1:
             self.accepted = value
             self.known = 1
@@ -133,16 +127,6 @@ class LevelHalf:
         value |= self.bdi.last << 45 | self.bdi.count << 46 | self.bdi.accepted << 49
         value |= self.biae.last << 50 | self.biae.count << 51 | self.biae.accepted << 53
         return value
-
-    def check_mask(self):
-        mask = (1 << 64) - 1
-        if self.stat.excess:
-            mask &= ~(0x3 << 39)
-        if self.bdi.excess:
-            mask &= ~(0x7 << 46)
-        if self.biae.excess:
-            mask &= ~(0x3 << 51)
-        return mask
 
 
 class DmHalf:
@@ -222,7 +206,7 @@ class Slice:
         self.dm_stores = []
         self.toggles = []
 
-    # configuration helpers
+    # configuration bits
     def monitored(self, channel, level):
         return (self.expected[channel] >> (112 + level)) & 1
 
@@ -485,7 +469,7 @@ class Slice:
         for half_index in (2 * entry_index, 2 * entry_index + 1):
             if half_index < LEVELS:
                 half = self.levels[channel][half_index]
-                halves.append((half.pack(), half.check_mask()))
+                halves.append((half.pack(), (1 << 64) - 1))
             else:
                 halves.append((self.dm[channel].pack(), ((1 << 64) - 1) & ~(((1 << 40) - 1) << 23)))
         value = halves[0][0] | halves[1][0] << 64
@@ -699,6 +683,16 @@ def selftest():
         one.cycle(time, word)
     check("slice queue, 170-cycle calendar", len(one.drops), 11)
     check("slice drop flags", sum(one.drop_flag), 11)
+
+    # repeat counts stay at the acceptance threshold
+    held = Filter(3, 2)
+    for _ in range(6):
+        held.receive(5)
+    check("STAT repeat count held", (held.count, held.last, held.accepted), (2, 5, 5))
+    held = Filter(5, 3)
+    for _ in range(8):
+        held.receive(1)
+    check("BDI repeat count held", (held.count, held.last, held.accepted), (4, 1, 1))
 
     # persistency and DM rules on one channel
     one = Slice(1)

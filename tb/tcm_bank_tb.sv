@@ -8,9 +8,9 @@ module tcm_bank_tb;
   localparam int PHASE_BASE = 'h10000;
   localparam int CAL_BASE   = 'h11000;
   localparam int CHAN_BASE  = 'h14000;
-  localparam int LIST_BASE  = 'h15000;
-  localparam int OH_BASE    = 'h18000;
-  localparam int VEC_WORDS  = 'h28000;
+  localparam int OH_BASE    = 'h15000;
+  localparam int LIST_BASE  = 'h25000;
+  localparam int VEC_WORDS  = 'h40000;
 
   localparam int FRAME_BYTES = 15296;
   localparam int ROW_BYTES   = 3824;
@@ -436,10 +436,10 @@ module tcm_bank_tb;
   end
 
   // through bus: random words, and every output word checked against the
-  // three stages, each reset two edges after its pin is sampled low
+  // three stages, each reset two edges after its pin is sampled low (at
+  // that edge in test mode)
   always @(posedge fabric_clk) begin
-    logic         sure;
-    logic         maybe;
+    logic         cleared;
     logic [5:0]   low;
     logic [639:0] history [3];
     #(period_ns * 0.125);
@@ -448,16 +448,16 @@ module tcm_bank_tb;
     history[1] = through_history[0];
     history[2] = through_history[1];
     if (through_checking && fabric_cycle > 8) begin
-      // after edge m the output holds the word sampled at m-2; the stages
-      // acting at m, m-1 and m-2 are reset by the pin sampled at m-2 to m-4
-      sure = low[2] | low[3] | low[4];
-      maybe = low[0] | low[1];
-      if (sure) begin
+      // After edge m the output holds the word sampled at m-2, and the stages
+      // acting at m, m-1 and m-2 are reset by the pin sampled two edges
+      // earlier each.  In test mode the pin reaches them at the same edge.
+      if (test_mode)
+        cleared = low[0] | low[1] | low[2];
+      else
+        cleared = low[2] | low[3] | low[4];
+      if (cleared) begin
         if (through_out !== '0)
           fail("through_out is not zero while the fabric_clk domain is in reset");
-      end else if (maybe) begin
-        if (through_out !== '0 && through_out !== history[2])
-          fail("through_out is neither zero nor the word of three edges before while reset is applied");
       end else if (through_out !== history[2]) begin
         fail($sformatf("through_out differs from through_in three fabric_clk edges before (low bits %h)",
                        through_out[63:0] ^ history[2][63:0]));
@@ -491,8 +491,9 @@ module tcm_bank_tb;
         fail("axi_bvalid without a write in flight");
       if (axi_rvalid === 1'b1 && !read_outstanding)
         fail("axi_rvalid without a read in flight");
-      if (low[2] && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
-                     axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0 || irq !== 1'b0))
+      if ((test_mode ? low[0] : low[2]) &&
+          (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+           axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0 || irq !== 1'b0))
         fail("a ready, valid or irq output is high while the cfg_clk domain is in reset");
     end
   end
@@ -949,6 +950,11 @@ module tcm_bank_tb;
           else
             $display("reads aimed at the move: %0d old, %0d new entries", timed_entries[0], timed_entries[1]);
         end
+        8'h17: begin
+          for (int index = 0; index < int'(c); index++)
+            read_check(19'(a + arg2 * index), vec[LIST_BASE + b + 2 * index], vec[LIST_BASE + b + 2 * index + 1],
+                       OKAY);
+        end
         default: begin
           fail($sformatf("unknown operation %h at word %0d", op, pc - 5));
           break;
@@ -1012,6 +1018,47 @@ module tcm_bank_tb;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     core_cycles(400);
+    read_check(REG_ID, BLOCK_ID, '1, OKAY);
+
+    // test mode: fabric resets of one to four edges act at once
+    poll(REG_STATUS, 1, 1, 3000);
+    core_step();
+    test_mode = 1'b1;
+    repeat (20) @(posedge fabric_clk);
+    for (int trial = 0; trial < 12; trial++) begin
+      repeat ($urandom_range(6, 30)) @(posedge fabric_clk);
+      fabric_reset_pulse(trial % 4 + 1);
+    end
+    repeat (20) @(posedge fabric_clk);
+
+    // test mode: a cfg reset drops irq at the first edge that samples it
+    write_check(REG_IRQ_MASK, 32'h2000, 4'hF, OKAY);
+    pulse_tick();
+    core_cycles(4);
+    pulse_tick();
+    poll(REG_IRQ_STATUS, 32'h3000, 32'h3000, 20000);
+    repeat (3) cfg_step();
+    if (irq !== 1'b1)
+      fail("irq low with a missed tick unmasked");
+    cfg_rst_n = 1'b0;
+    @(posedge cfg_clk);
+    #(period_ns * 0.125);
+    if (irq !== 1'b0)
+      fail("irq still high after the first cfg_clk edge with cfg_rst_n low in test mode");
+    repeat (8) cfg_step();
+    cfg_rst_n = 1'b1;
+    read_check(REG_IRQ_STATUS, '0, '1, OKAY);
+    read_check(REG_IRQ_MASK, '0, '1, OKAY);
+    read_check(REG_SECOND_COUNT, '0, '1, OKAY);
+    core_step();
+    test_mode = 1'b0;
+
+    // back in functional mode, the synchronisers act again
+    for (int trial = 0; trial < 3; trial++) begin
+      repeat ($urandom_range(12, 40)) @(posedge fabric_clk);
+      fabric_reset_pulse(4);
+    end
+    repeat (20) @(posedge fabric_clk);
     read_check(REG_ID, BLOCK_ID, '1, OKAY);
   endtask
 
