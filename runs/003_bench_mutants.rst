@@ -29,6 +29,34 @@ The survivors, and what they show:
    * - context read enable stuck on; second_engine's SRAM enable and write gate stuck on
      - Only change what an idle RAM or register sees; no defined behaviour shows them
 
-The item stands in ``signoff/pending``. The testbench is being extended to check
-the content of the burst, the dropped flags over two seconds, the repeat counts
-and the test-mode reset bypass.
+Fix, in the testbench and the model only: the envelope run gives every burst
+word varied overhead and compares the level state and running signatures of all
+704 burst channels, then bit 253 of every snapshot entry over two consecutive
+seconds; the model stops masking repeat counts past acceptance; the workload
+window grew to 48,000 cycles with a row starting in every byte lane; the through
+run checks the reset bypass in test mode. The bench now takes 22 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Time
+   * - before (commit ``1c54163``)
+     - 22 of 30 (73%)
+     - passed
+     - 650 s
+   * - after (commit ``3c33cff``)
+     - 29 of 30 (97%)
+     - 18 of 20 (90%)
+     - 727 s
+
+The remaining survivors keep a RAM or register enabled while idle (the context
+read enable, and the snapshot SRAM enable and write gate of the second engine).
+Two of the newly caught faults (a deep queue entry's near-end flag and the
+dropped-flag clear) are caught through the seed's choice of channels: about a
+third of the (entry, slot) pairs see a checked near-end error, and about 130 of
+the 1,024 channels drop an event. The envelope burst carries no BIP error,
+because near-end errors count only from frame 3 and the burst channels send one
+frame; the workload run covers BIP errors in the queue instead.

@@ -43,4 +43,4 @@ estimates.
      - n/a
      - n/a
      - n/a
-     - 22 of 30 mutants
+     - 22, then 29 of 30 mutants

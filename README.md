@@ -21,7 +21,7 @@ Figures come from the run records in `runs/` and the commit named there.
 |---|---|---|---|
 | Tap throughput | 1,024 Gb/s | 1,024 Gb/s (`FIGURE tap_gbps`) | signoff bench, commit `1c54163` |
 | Testbench on RTL | 8 runs pass | 8 of 8 pass | signoff bench, commit `1c54163` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 73% of 30 (open), control passes | `runs/003_bench_mutants.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `runs/003_bench_mutants.rst` |
 | Slice WNS at placement, SS, func | >= -50 ps | +53.7 ps | `runs/002_slice_place.rst` |
 | Slice utilisation | 53% placed and routed | 50.1% at placement | `runs/002_slice_place.rst` |
 | Slice outline | about 1.5:1 | 233.82 x 155.79 um core | `runs/002_slice_place.rst` |
@@ -40,8 +40,6 @@ early sign-off run of the slice.
 
 Open, each with its figure in `signoff/pending` or below:
 
-- Mutants: 22 of 30 caught at the top level; the testbench is being extended to
-  check the content of deep queue entries and the snapshot's dropped flag.
 - The slice is 47,825 cells against the planned 22,000 and the limits' setting of
   44,000, because the 144-entry event queue that the rated aligned burst needs is
   held in flops. The specification gives the derivation.
