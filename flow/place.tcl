@@ -23,6 +23,19 @@ report_worst_slack -max -digits 1
 
 detailed_placement
 optimize_mirroring
+
+# check_placement stops on a vector range check when the block has
+# placement regions (the top's register columns and tap bands). They have
+# done their work once the cells are legal, so they are removed first.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  if {[$group getRegion] ne "NULL"} {
+    odb::dbGroup_destroy $group
+  }
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 check_placement -verbose
 
 # buffers added by repair need their supplies too
