@@ -44,3 +44,12 @@ estimates.
      - n/a
      - n/a
      - 22, then 29 of 30 mutants
+   * - ``004_bank_place``
+     - tcm_bank
+     - placement (trial global route failed)
+     - +125.3 core, +293.8 cfg, +230.1 fabric
+     - 0
+     - +61.1 (ideal clocks)
+     - 242,962 (trial, not converged)
+     - not run
+     - die 490.86 x 425.79 um

@@ -11,7 +11,8 @@ east. The block holds 36 SRAM macros.
 
 ![tcm_slice after placement](runs/img/tcm_slice_place.png)
 
-The design is **not signed off**. No level has reached routing yet.
+The design is **not signed off**. Both levels are placed at 1.0 GHz; no level has
+been routed yet.
 
 ## Targets and results
 
@@ -28,15 +29,16 @@ Figures come from the run records in `runs/` and the commit named there.
 | SLVT share, slice | at most 28% | 10.1% | `runs/002_slice_place.rst` |
 | Slice cells | plan 22,000, `cells = 44000` | 47,825 mapped (over, see below) | `runs/001_slice_synthesis.rst` |
 | Top's own cells | plan 14,000, `cells = 28000` | 11,437 at synthesis | top RTL synthesis, commit `aa97027` |
-| Top WNS at placement | >= -50 ps | open | |
+| Top WNS at placement, SS, func | >= -50 ps | core +125.3, cfg +293.8, fabric +230.1 ps (estimates) | `runs/004_bank_place.rst` |
+| Channel between slices | at most 12 um | 10.26 um | `runs/004_bank_place.rst` |
 | Setup, hold, IR, DRC, LVS at sign-off | locked limits | not run | |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the RTL of both levels, the reference model
 and the self-checking testbench, the constraints of both levels in both modes,
-the flow through placement of the slice, the floorplan and flow checks, and the
-early sign-off run of the slice.
+the flow through placement of both levels, the floorplan and flow checks of the
+slice, and the early sign-off run of the slice.
 
 Open, each with its figure in `signoff/pending` or below:
 
@@ -44,7 +46,9 @@ Open, each with its figure in `signoff/pending` or below:
   44,000, because the 144-entry event queue that the rated aligned burst needs is
   held in flops. The specification gives the derivation.
 - The slice's placement shows a routability estimate of 1.34, so routing on M1
-  to M5 is the main risk ahead.
+  to M5 is the main risk ahead. A trial global route of the top did not
+  converge: the router saw no M7 capacity over the slices (`runs/004_bank_place.rst`).
+- The top's figures rest on views of the placed slice and are estimates.
 - Clock trees, routing, scan stitching, hand-off views from a routed slice, and
   every sign-off check past the function and early groups have not run.
 
