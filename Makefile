@@ -39,7 +39,7 @@ COMMON = flow/common.tcl $(SETTINGS) $(TECH) $(PARTITION_VIEWS)
 VIEWS_STAGE ?= place
 VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(BUILD_DIR)/views/$(LEVEL)$(suffix))
 
-.PHONY: all tech settings synth floorplan pdn scan place report check views partition-views clean clean-level
+.PHONY: all tech settings synth floorplan pdn scan place stitch cts groute route final gds report check views partition-views clean clean-level
 all: report check
 
 # technology set-up, common to every level
@@ -81,6 +81,45 @@ place: scan
 	@$(STAMP)/place --in flow/place.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/scan.odb \
 	  --out $(BUILD_DIR)/place.odb --log $(BUILD_DIR)/logs/place.log \
 	  -- $(OPENROAD_RUN) flow/place.tcl
+
+# Each stage after placement ends with its layout summary and picture
+LAYOUT_REPORT = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -gui flow/report_layout.tcl
+
+# scan chains by location, once the flops are placed
+stitch: place
+	@$(STAMP)/stitch --in flow/stitch.py flow/settings.py flow/$(LEVEL).toml $(BUILD_DIR)/place.odb \
+	  --out $(BUILD_DIR)/stitch.odb --log $(BUILD_DIR)/logs/stitch.log \
+	  -- $(OPENROAD_PYTHON) flow/stitch.py
+
+cts: stitch
+	@$(STAMP)/cts --in flow/cts.tcl flow/cts_repair.tcl flow/report_layout.tcl $(COMMON) $(SDC_FUNC) \
+	  $(BUILD_DIR)/stitch.odb \
+	  --out $(BUILD_DIR)/cts.odb $(BUILD_DIR)/reports/$(LEVEL)_cts.png --log $(BUILD_DIR)/logs/cts.log \
+	  -- sh -c '$(OPENROAD_RUN) flow/cts.tcl && $(OPENROAD_RUN) flow/cts_repair.tcl && \
+	    STAGE=cts $(LAYOUT_REPORT)'
+
+groute: cts
+	@$(STAMP)/groute --in flow/groute.tcl flow/report_layout.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/cts.odb \
+	  --out $(BUILD_DIR)/groute.odb $(BUILD_DIR)/reports/$(LEVEL)_groute.png \
+	  $(BUILD_DIR)/reports/$(LEVEL)_groute_congestion.png --log $(BUILD_DIR)/logs/groute.log \
+	  -- sh -c 'QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -gui flow/groute.tcl && STAGE=groute $(LAYOUT_REPORT)'
+
+route: groute
+	@$(STAMP)/route --in flow/route.tcl flow/report_layout.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/groute.odb \
+	  --out $(BUILD_DIR)/route.odb $(BUILD_DIR)/reports/$(LEVEL)_route.png --log $(BUILD_DIR)/logs/route.log \
+	  -- sh -c '$(OPENROAD_RUN) flow/route.tcl && STAGE=route $(LAYOUT_REPORT)'
+
+final: route
+	@$(STAMP)/final --in flow/finish.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/route.odb \
+	  --out $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef \
+	  --log $(BUILD_DIR)/logs/final.log \
+	  -- $(OPENROAD_RUN) flow/finish.tcl
+
+# fake macros have no layout and stay empty cells in the stream
+gds: final
+	@$(STAMP)/gds --in flow/stream_gds.py $(TECH) $(BUILD_DIR)/final.def \
+	  --out $(BUILD_DIR)/final.gds --log $(BUILD_DIR)/logs/gds.log \
+	  -- $(PYTHON_EXE) flow/stream_gds.py $(TECH_DIR)/tech.json $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 
 report: place
 	@$(STAMP)/report --in flow/report.tcl flow/report_layout.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT) \

@@ -62,3 +62,27 @@ proc read_flow_sdc {} {
   unset_case_analysis [get_ports $cfg(scan,enable)]
   unset_case_analysis [get_ports test_mode]
 }
+
+# Setup at the slow corner and hold at each corner, into the log and
+# reports/STAGE_timing.txt
+proc report_stage_timing {stage} {
+  global build tech
+  set lines {}
+  foreach {corner delay} [list $tech(slow) max $tech(slow) min $tech(fast) min] {
+    # a path object lives only until the next search
+    set worst [get_property [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack \
+      -group_path_count 1] 0] slack]
+    set failing [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path $failing {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    lappend lines [format "%-8s %-3s %-5s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" \
+      $stage $corner [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total [llength $failing]]
+  }
+  set summary [open $build/reports/${stage}_timing.txt w]
+  puts $summary [join $lines \n]
+  close $summary
+  puts [join $lines \n]
+}

@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
     incr macros
     continue
   }
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
   if {[string match TAPCELL* $name]} {
     set tap_area [expr {$tap_area + $area}]
   } else {

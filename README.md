@@ -28,7 +28,7 @@ Figures come from the run records in `runs/` and the commit named there.
 | Slice outline | about 1.5:1 | 233.82 x 155.79 um core | `runs/002_slice_place.rst` |
 | SLVT share, slice | at most 28% | 10.1% | `runs/002_slice_place.rst` |
 | Slice cells | plan 22,000, `cells = 44000` | 47,825 mapped (over, see below) | `runs/001_slice_synthesis.rst` |
-| Top's own cells | plan 14,000, `cells = 28000` | 11,437 at synthesis | top RTL synthesis, commit `aa97027` |
+| Top's own cells | plan 14,000, `cells = 28000` | 17,085 at the flow's synthesis (4,735 of them QN inverters) | `runs/004_bank_place.rst` |
 | Top WNS at placement, SS, func | >= -50 ps | core +125.3, cfg +293.8, fabric +230.1 ps (estimates) | `runs/004_bank_place.rst` |
 | Channel between slices | at most 12 um | 10.26 um | `runs/004_bank_place.rst` |
 | Setup, hold, IR, DRC, LVS at sign-off | locked limits | not run | |
