@@ -40,6 +40,7 @@ mkdir -p build/ci
 
 step python3 model/tcm_model.py --selftest
 step lane_bench
+step python3 scripts/four_state.py --out build/ci/four_state
 
 step verdict build/ci/bank_function.log \
   signoff run signoff/tcm_bank.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_bank_function
@@ -47,6 +48,7 @@ step verdict build/ci/slice_function.log \
   signoff run signoff/tcm_slice.toml --only lock,design -j "$threads" --out build/signoff/ci_slice_function
 
 step make LEVEL=tcm_slice NUM_THREADS="$threads" place check
+step openroad -python -no_splash -no_init -exit scripts/check_targets.py tcm_slice build/tcm_slice/place.odb
 step verdict build/ci/slice_early.log \
   signoff run signoff/tcm_slice.toml --early build/tcm_slice/place.odb -j "$threads" --out build/signoff/ci_slice_early
 
