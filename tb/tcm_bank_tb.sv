@@ -571,7 +571,7 @@ module tcm_bank_tb;
         axi_bready = 1'b0;
         return;
       end
-      axi_bready = !response_stall || axi_bvalid === 1'b1 || $urandom_range(1) == 0;
+      axi_bready = !response_stall || $urandom_range(1) == 0;
       if (cfg_cycle - handshake > 4 * CORE_LATENCY) begin
         fail($sformatf("no write response from %h", address));
         write_outstanding = 1'b0;
@@ -636,7 +636,7 @@ module tcm_bank_tb;
         axi_rready = 1'b0;
         return;
       end
-      axi_rready = !response_stall || axi_rvalid === 1'b1 || $urandom_range(1) == 0;
+      axi_rready = !response_stall || $urandom_range(1) == 0;
       if (cfg_cycle - handshake > 4 * CORE_LATENCY) begin
         fail($sformatf("no read response from %h", address));
         read_outstanding = 1'b0;
