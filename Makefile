@@ -39,7 +39,7 @@ COMMON = flow/common.tcl $(SETTINGS) $(TECH) $(PARTITION_VIEWS)
 VIEWS_STAGE ?= place
 VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(BUILD_DIR)/views/$(LEVEL)$(suffix))
 
-.PHONY: all tech settings synth floorplan pdn scan place stitch cts groute route final gds report check views partition-views clean clean-level
+.PHONY: all tech settings synth floorplan pdn scan place cts groute route final gds report check views partition-views clean clean-level
 all: report check
 
 # technology set-up, common to every level
@@ -85,18 +85,13 @@ place: scan
 # Each stage after placement ends with its layout summary and picture
 LAYOUT_REPORT = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -gui flow/report_layout.tcl
 
-# scan chains by location, once the flops are placed
-stitch: place
-	@$(STAMP)/stitch --in flow/stitch.py flow/settings.py flow/$(LEVEL).toml $(BUILD_DIR)/place.odb \
-	  --out $(BUILD_DIR)/stitch.odb --log $(BUILD_DIR)/logs/stitch.log \
-	  -- $(OPENROAD_PYTHON) flow/stitch.py
-
-cts: stitch
-	@$(STAMP)/cts --in flow/cts.tcl flow/cts_repair.tcl flow/report_layout.tcl $(COMMON) $(SDC_FUNC) \
-	  $(BUILD_DIR)/stitch.odb \
+# Scan chains are stitched between the tree and its repair, leaf by leaf
+cts: place
+	@$(STAMP)/cts --in flow/cts.tcl flow/stitch.py flow/cts_repair.tcl flow/report_layout.tcl $(COMMON) \
+	  $(SDC_FUNC) $(BUILD_DIR)/place.odb \
 	  --out $(BUILD_DIR)/cts.odb $(BUILD_DIR)/reports/$(LEVEL)_cts.png --log $(BUILD_DIR)/logs/cts.log \
-	  -- sh -c '$(OPENROAD_RUN) flow/cts.tcl && $(OPENROAD_RUN) flow/cts_repair.tcl && \
-	    STAGE=cts $(LAYOUT_REPORT)'
+	  -- sh -c '$(OPENROAD_RUN) flow/cts.tcl && $(OPENROAD_PYTHON) flow/stitch.py && \
+	    $(OPENROAD_RUN) flow/cts_repair.tcl && STAGE=cts $(LAYOUT_REPORT)'
 
 groute: cts
 	@$(STAMP)/groute --in flow/groute.tcl flow/report_layout.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/cts.odb \

@@ -317,7 +317,7 @@ half = south_layer.getWidth() // 2
 clearance = 2 * pitch
 tap_pins = {}
 for index, column in enumerate(columns):
-    groups = group_terms([f"tap{index}_*", f"tap{index + 2}_*"])
+    groups = group_terms([pins["south"].format(slice=index), pins["south"].format(slice=index + 2)])
     landing = (column + to_dbu(pins["group_gap"]) + column + tap_west) // 2
     positions, end = centred(groups, landing, origin, pitch, lambda x: clear_of_m9(x, clearance))
     if positions[0][1] < column or end > column + tap_west:

@@ -53,7 +53,7 @@ foreach {west east} $cfg(macros,slice_order) {
 
 # core: rails and straps of the spine, and the M8/M9 mesh, whose M9 straps
 # are the block's supply pins
-define_pdn_grid -name core -voltage_domains CORE -starts_with $starts_with -pins M9
+define_pdn_grid -name core -voltage_domains CORE -starts_with $starts_with -pins $cfg(pdn,pin_layer)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $cfg(pdn,m5_width) -spacing $cfg(pdn,m5_spacing) \
@@ -103,4 +103,13 @@ add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# The top routes only M7 over the slices, so M6 is closed there by the top
+# itself, once the grid has its via stacks. The global router then needs no
+# M6 obstruction in the slice abstract, which would halve its M7 over them.
+foreach name $cfg(macros,slice_order) {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block [[$block getTech] findLayer M6] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 write_db $build/pdn.odb

@@ -1,0 +1,30 @@
+# Final database, DEF, netlist and SPEF, and timing on extracted parasitics
+source [file dirname [info script]]/common.tcl
+
+read_db $build/route.odb
+read_corners [list $tech(slow) $tech(fast)]
+set_estimates
+set ::clock_tree_built 1
+read_flow_sdc
+
+global_connect
+check_placement -verbose
+
+# Database and DEF go out ahead of extraction, which drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/final.spef
+
+# each corner reads the SPEF itself, so that hold at the fast corner is exact
+foreach corner [list $tech(slow) $tech(fast)] {
+  read_spef -corner $corner $build/final.spef
+}
+report_stage_timing final
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end \
+  > $build/reports/final_worst_paths.txt
+report_checks -path_delay min -scenes $tech(fast) -group_path_count 10 -endpoint_path_count 1 -format end \
+  > $build/reports/final_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt
