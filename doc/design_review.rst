@@ -97,7 +97,7 @@ bench runs pass on the RTL at commit ``1c54163`` (``runs/003_bench_mutants.rst``
      - Two mirrored SRAM pairs, one between each column's pin groups, with their pin
        edges facing a channel that holds that column's snapshot datapath.
      - Top global route congestion and overflow, run record in ``runs/``
-     - open
+     - placed; spine overflow 47 at u_snapshot1 in the trial global route (runs/007)
    * - R9
      - An M8 strap over a slice's M6 supply pin fills the overlap with vias, so no
        M7 track passes and the taps and north-edge signals cannot reach the spine.
@@ -105,7 +105,7 @@ bench runs pass on the RTL at commit ``1c54163`` (``runs/003_bench_mutants.rst``
      - M9 straps land on the M6 pins through via stacks at their crossings, M8
        straps run between the pins, and pins keep out of the M7 columns under M9.
      - Top global route with the grid in, sign-off grid and IR checks
-     - open
+     - placed; M7 over the slices needs the abstract without its M6 obstruction (runs/007)
    * - R10
      - Scan, repair and the clock tree add 8% to 24% to the synthesized cell area,
        so an outline sized from synthesis ends at 54% to 56% once routed, after the
@@ -161,3 +161,15 @@ bench runs pass on the RTL at commit ``1c54163`` (``runs/003_bench_mutants.rst``
      - A seven-bit mask of the levels that toggled at the stored time.
      - Bench run ``snapshot`` (TCM1 and TCM4 toggle in one frame)
      - passes on RTL
+   * - R16
+     - Found in the slice's first global route: the 144-entry queue in flops, with a
+       clock gate per entry and a 144-way read select, fills the band above the
+       SRAMs with horizontal wiring that M2 and M4 cannot carry, and the SRAMs
+       block M1 to M4 below it. Global route overflowed by 185,570 at 53% and by
+       103,592 with a core 25% taller.
+     - High
+     - None yet. The candidates are a queue laid out in banks that route locally,
+       fewer wires per entry, or a macro arrangement that leaves horizontal tracks
+       across the core.
+     - Slice global route, ``runs/006_slice_cts_groute.rst``
+     - open

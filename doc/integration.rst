@@ -179,7 +179,7 @@ every slice port has 30% of the 10 ns period outside.
 Scan
 ----
 
-The block has 40 scan chains, stitched per level after placement. ``scan_en`` shifts
+The block has 40 scan chains, stitched per level after the clock tree. ``scan_en`` shifts
 every chain, and ``test_mode`` opens every clock gate and lets the reset pins reach
 the registers directly.
 

@@ -624,7 +624,7 @@ The slice partition
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
-     - Scan chains, stitched after placement
+     - Scan chains, stitched after the clock tree
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each

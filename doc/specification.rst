@@ -586,7 +586,7 @@ The block's port budgets are listed in :doc:`integration`.
 Test
 ----
 
-Scan chains are stitched per level after placement, 8 in each slice and 8 in the
+Scan chains are stitched per level after the clock tree, 8 in each slice and 8 in the
 top's own logic, 40 at the block's pins. A chain stays in one clock domain or
 crosses through a lockup latch. ``scan_en`` and ``test_mode`` are held by case
 analysis in each mode, and ``test_mode`` opens every clock gate and bypasses the

@@ -53,3 +53,21 @@ estimates.
      - 242,962 (trial, not converged)
      - not run
      - die 490.86 x 425.79 um
+   * - ``006_slice_cts_groute``
+     - tcm_slice
+     - clock tree; global route failed
+     - +20.0
+     - 0
+     - +20.2 SS, +14.2 FF
+     - 185,570 (not converged)
+     - not run
+     - 53.4%
+   * - ``007_bank_groute``
+     - tcm_bank
+     - placement, trial global route
+     - +125.3 core
+     - 0
+     - n/a
+     - 242,962, then 1,689
+     - not run
+     - die 490.86 x 425.79 um

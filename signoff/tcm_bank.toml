@@ -64,4 +64,4 @@ reason = "test_mode bypasses the reset synchronisers so the tester drives the re
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after the clock tree"

@@ -55,7 +55,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after the clock tree"
 
 # the top's snapshot SRAM, for the bench that tests the slice where it stands
 [[macro]]
