@@ -87,9 +87,11 @@ only in the cycles that the engine leaves free.
        An entry holds the channel, the row, the TTI index (MFAS bits 5 to 0), a
        nine-bit arrival stamp and four slots of flags and bytes. Row 3 slots are PM,
        TCM1, TCM2 and TCM3, row 2 slots TCM4, TCM5, TCM6 and the PM&TCM byte. Each
-       entry is a clock-gated flop bank. An event that finds the queue full with
-       nothing leaving is dropped, counted, marked for the channel's next snapshot
-       and reported on ``alarm_drop``.
+       entry is a clock-gated flop bank. The oldest event is always in entry 0:
+       a take moves every event one entry down, and a new event is written into
+       the first free entry. An event that finds the queue full with nothing
+       leaving is dropped, counted, marked for the channel's next snapshot and
+       reported on ``alarm_drop``.
    * - ``level_engine``
      - Takes the oldest event in any cycle in which the queue is not empty and it
        took none in the cycle before. In the first cycle it reads the row's two
@@ -358,9 +360,18 @@ and the queue.
 
 An entry holds flags and bytes per level rather than raw overhead, 96 bits in all.
 The 144 entries are 13,824 flops, or about 4,000 um2 at 0.29 um2 for a
-``DFFHQNx1_ASAP7_75t_R``, before the write enables and the read select. This is the
-largest single group of cells in the slice, so the queue depth drives the slice
-area.
+``DFFHQNx1_ASAP7_75t_R``, before the entry clock gates and the select of each
+entry's input. This is the largest single group of cells in the slice, so the
+queue depth drives the slice area.
+
+The queue shifts rather than using read and write pointers. With pointers, the
+oldest entry is picked by a 144-way select of every bit, and the first slice
+placement spread those select trees over the whole core: 60% of the signal wire
+length touched them, and global routing overflowed on M2 and M4 (design review
+R16). In the shifting queue each entry loads either the entry above it or the new
+event, so the only wires that cross the queue are the new event's 96 bits and the
+take signal. The cost is a two-input select in front of every flop and a clock
+pulse on every occupied entry at each take.
 
 The arrival stamp is the low nine bits of the slice time when the event leaves the
 extractor. An entry waits at most 144 x 2 = 288 cycles, under 2^9 = 512, so the
@@ -422,8 +433,7 @@ No row carries more than four levels (PM and TCM1 to TCM3 in row 3, TCM4 to TCM6
 and the PM&TCM byte in row 2), so every event is evaluated in one pass whatever the
 lane count. With ``LEVEL_LANES`` = 7 each level has its own evaluator on a fixed
 half-word. With 4 the lanes serve row 3 or row 2 through a row select, which saves
-three evaluators and adds the select. Both values are synthesized at full size, and
-the one whose slice cell count lies nearest the planned 22,000 cells is kept.
+three evaluators and adds the select. Both values were synthesized at full size.
 
 .. list-table::
    :header-rows: 1
@@ -435,18 +445,27 @@ the one whose slice cell count lies nearest the planned 22,000 cells is kept.
    * - 7
      - One evaluator per level
      - 48,425
-     - no
+     - yes
    * - 4
      - Lanes serve either row through a row select
      - 47,825
-     - yes
+     - no
 
-The counts are the flow's mapped cells (``runs/001_slice_synthesis.rst``). The
-slice is more than twice the planned 22,000 cells because the event queue holds
-144 entries of 96 bits in flops: 13,824 flops and a 144-way read select, about
-35,000 cells of the total. The block therefore comes to about 4 x 49,700 placed
-slice cells plus the top's own 11,400 at synthesis, some 210,000 instances rather
-than the 102,000 first estimated. The lane count moves the total by about 1%.
+The first synthesis kept 4, whose count lay nearer the planned 22,000 cells. We
+changed to 7 when the slice did not route (design review R17). With the row
+select, lanes 0 to 2 read and write both a row 3 and a row 2 macro, which stand
+about 90 um apart, so their data crossed the SRAM band, where no horizontal track
+is free. With 7 lanes each lane works on one macro and can sit at the top of that
+macro's channel. The lane count moves the cell total by about 1%.
+
+The counts above are from the first synthesis, with a queue that had read and
+write pointers (``runs/001_slice_synthesis.rst``). The shifting queue adds a select
+in front of every entry flop, and the slice now maps to 64,762 cells with 7 lanes
+and 64,403 with 4 (``runs/010_slice_routability.rst``). The slice is about three times the planned
+22,000 cells because the event queue holds 144 entries of 96 bits in flops, each
+with its input select: about 43,000 cells of the total. The block therefore comes
+to about 4 x 70,000 placed slice cells plus the top's own 11,400 at synthesis,
+some 290,000 instances rather than the 102,000 first estimated.
 
 Slice outline and die
 ~~~~~~~~~~~~~~~~~~~~~
@@ -481,11 +500,24 @@ south-west, 1 south-east, 2 north-west and 3 north-east. The slices in a row are
 most 12 um apart.
 
 Inside a slice the six ``fakeram_256x128`` macros stand along the edge away from the
-spine, flush with the core edge, in three mirrored pairs. The two macros of a pair
-face each other with their pin edges (M4) across a channel that holds their
-datapath. The two register files sit in the middle of the spine-side edge, next to
-the tap pins, because the context read, update and write is the tightest loop in
-the slice. The extractor, queue and level engine fill the band between.
+spine, flush with the core edge, in three mirrored pairs placed back to back. The
+two macros of a pair face each other with their pin edges (M4) across a 44 um
+channel. From west to east the pairs are the row 3 levels (``u_level_state0`` and
+``u_level_state1``), the expected and running signatures that every level reads,
+and the row 2 levels (``u_level_state2`` and ``u_level_state3``).
+
+The macros block M1 to M4, and M5 is the only slice layer above them, so no
+horizontal wire can cross a macro. The lower 70 um of each channel therefore has
+no rows and carries only the wires from the pins, which climb the channel on M3
+and M5. Each macro output drives a buffer at the top of its channel, so that the
+net fans out above the macros. All logic stands in the band between the macros
+and the spine edge and in the upper 14 um of the channels. The first placements,
+which let cells fill the channels, needed tens of thousands of horizontal tracks
+across the macros (``runs/010_slice_routability.rst``).
+
+The two register files stand in the north-west corner, against the spine-side
+edge. Under the tap pins they split the front end, whose byte parity and byte
+select trees then needed horizontal tracks across them.
 
 The spine holds the top's logic and the snapshot macros. The four
 ``fakeram7_256x256`` macros stand unrotated in two mirrored pairs, one in each

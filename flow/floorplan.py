@@ -116,6 +116,8 @@ for group in cfg["macros"]["group"]:
             raise SystemExit(f"floorplan: the {group['master']} pairs are wider than the core")
         starts = [core.xMin() + index * pair_width + (free * index // (pairs - 1) if pairs > 1 else free // 2)
                   for index in range(pairs)]
+    elif group.get("align") == "west":
+        starts = [core.xMin() + index * pair_width for index in range(pairs)]
     else:
         west = centre_x - pairs * pair_width // 2
         west -= (west - core.xMin()) % site_width
@@ -129,6 +131,30 @@ for group in cfg["macros"]["group"]:
     for index, x in enumerate(starts):
         place(members[2 * index], x, y, "MY", upward)
         place(members[2 * index + 1], x + width + channel, y, "R0", upward)
+
+    # The lower part of a channel carries wires only. A cell there that talks
+    # to another channel would need a horizontal track across an SRAM, and
+    # the SRAMs leave none below M5.
+    if "wires_only_height" in group:
+        wires_only = to_dbu(group["wires_only_height"])
+        bottom = y if upward else y + height - wires_only
+        for x in starts:
+            box = odb.Rect(x + width, bottom, x + width + channel, bottom + wires_only)
+            odb.dbBlockage_create(block, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            for row in list(block.getRows()):
+                row_box = row.getBBox()
+                if (row_box.yMin() >= box.yMax() or row_box.yMax() <= box.yMin()
+                        or row_box.xMax() <= box.xMin() or row_box.xMin() >= box.xMax()):
+                    continue
+                site = row.getSite()
+                pieces = [(row_box.xMin(), box.xMin()), (box.xMax(), row_box.xMax())]
+                name, y_row, orient = row.getName(), row_box.yMin(), row.getOrient()
+                odb.dbRow_destroy(row)
+                for index, (west, east) in enumerate(pieces):
+                    sites = (east - west) // site.getWidth()
+                    if sites > 0:
+                        odb.dbRow_create(block, f"{name}_{index}", site, west, y_row, orient, "HORIZONTAL",
+                                         sites, site.getWidth())
 
 # Pins on the north edge, on the tracks of a vertical layer, clear of the
 # supply straps of that layer.

@@ -7,13 +7,6 @@ set_estimates
 set ::clock_tree_built 1
 read_flow_sdc
 
-# A level whose blocks obstruct the layer below its signal top layer routes
-# globally up to a layer above it, given no capacity (see its settings)
-if {[info exists cfg(route,global_top_layer)]} {
-  set_routing_layers -signal $cfg(place,min_layer)-$cfg(route,global_top_layer) \
-    -clock $cfg(place,clock_min_layer)-$cfg(route,global_top_layer)
-}
-
 # share of each layer's tracks kept back for the detailed router
 foreach {layer adjustment} $cfg(route,layer_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -18,8 +18,9 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+set_routing_layers -signal $cfg(route,bottom_layer)-$cfg(place,max_layer) \
+  -clock $cfg(place,clock_min_layer)-$cfg(place,max_layer)
 detailed_route -output_drc $build/reports/route_drc.rpt \
-  -bottom_routing_layer $cfg(route,bottom_layer) -top_routing_layer $cfg(place,max_layer) \
   -drc_report_iter_step 5 -verbose 1
 
 if {![design_is_routed]} {

@@ -39,17 +39,55 @@ def serpentine(location, height):
 # and the shift path needs no hold buffer. Stitched in plain location order,
 # 9,818 shift paths missed hold at the fast corner and hold repair ran out
 # of buffers (RSZ-0060). SDFH has QN only, so each stage inverts the data.
+def clock_port(net):
+    """The clock port behind a clock net, through buffers, inverters and gates."""
+    for _ in range(64):
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = net.getFirstOutput()
+        if driver is None:
+            break
+        inst = driver.getInst()
+        clock_input = inst.findITerm("CLK") or inst.findITerm("A")
+        if clock_input is None or clock_input.getNet() is None:
+            break
+        net = clock_input.getNet()
+    raise SystemExit(f"stitch: no clock port behind {net.getName()}")
+
+
 leaves = {}
 for flop in flops:
     driver = flop.findITerm("CLK").getNet().getFirstOutput().getInst()
     leaves.setdefault(driver.getName(), (driver, []))[1].append(flop)
-walk = []
-for driver, members in sorted(leaves.values(),
-                              key=lambda leaf: serpentine(leaf[0].getLocation(), cfg["scan"]["leaf_band_height"])):
-    walk += sorted(members, key=lambda flop: serpentine(flop.getLocation(), cfg["scan"]["band_height"]))
-flops = walk
+
+# A chain stays in one clock domain, so it needs no lockup latch. Each
+# domain gets chains in proportion to its flops, and at least one.
+domains = {}
+for driver, members in leaves.values():
+    domains.setdefault(clock_port(members[0].findITerm("CLK").getNet()), []).append((driver, members))
+counts = {clock: sum(len(members) for _, members in group) for clock, group in domains.items()}
+if len(domains) > chains:
+    raise SystemExit(f"stitch: {len(domains)} clock domains for {chains} chains")
+shares = {clock: 1 for clock in domains}
+while sum(shares.values()) < chains:
+    widest = max(domains, key=lambda clock: counts[clock] / shares[clock])
+    shares[widest] += 1
+
+chain_members = []
+for clock in sorted(domains):
+    walk = []
+    for driver, members in sorted(domains[clock],
+                                  key=lambda leaf: serpentine(leaf[0].getLocation(), cfg["scan"]["leaf_band_height"])):
+        walk += sorted(members, key=lambda flop: serpentine(flop.getLocation(), cfg["scan"]["band_height"]))
+    length = -(-len(walk) // shares[clock])
+    for index in range(shares[clock]):
+        members = walk[index * length:(index + 1) * length]
+        # a chain must not end on the first stage of a synchroniser
+        if members[-1].getName().endswith("stage1_reg") and len(members) > 1:
+            members[-1], members[-2] = members[-2], members[-1]
+        chain_members.append((clock, members))
+    print(f"stitch: {clock}, {len(walk)} flops in {shares[clock]} chains")
 print(f"stitch: {len(flops)} flops on {len(leaves)} leaf nets")
-length = -(-len(flops) // chains)
 
 
 def qn_net(inst):
@@ -86,8 +124,7 @@ for tie in ties:
     odb.dbInst.destroy(tie)
 odb.dbNet.destroy(tie_net)
 
-for chain in range(chains):
-    members = flops[chain * length:(chain + 1) * length]
+for chain, (clock, members) in enumerate(chain_members):
     # synthesis keeps the bus bits as escaped names
     scan_in = block.findBTerm(f"scan_in\\[{chain}\\]")
     scan_out = block.findBTerm(f"scan_out\\[{chain}\\]")
@@ -120,6 +157,6 @@ for chain in range(chains):
     supply(out_buffer)
     out_buffer.findITerm("A").connect(chain_net)
     out_buffer.findITerm("Y").connect(out_net)
-    print(f"stitch: chain {chain}, {len(members)} flops, {members[0].getName()} to {members[-1].getName()}")
+    print(f"stitch: chain {chain} on {clock}, {len(members)} flops, {members[0].getName()} to {members[-1].getName()}")
 
 design.writeDb(str(build / "stitch.odb"))

@@ -52,7 +52,30 @@ if {[file exists $build/$stage.spef]} {
 write_timing_model -scene $corner -library_name ${top}_[string toupper $corner] \
   $views/${top}_[string toupper $corner].lib
 
-# one abstract serves every corner
+# One abstract serves every corner. Its M6 obstruction is left out, so that
+# M6 shows only the supply pins: the top closes M6 over the block itself,
+# and the global router closes M7 over any block that obstructs M6.
 if {$corner eq $tech(slow)} {
-  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  write_abstract_lef -bloat_occupied_layers $views/${top}_full.lef
+  set full [open $views/${top}_full.lef]
+  set abstract [open $views/$top.lef w]
+  set in_obstruction 0
+  set skip 0
+  foreach line [split [read $full] \n] {
+    set word [lindex [string trim $line] 0]
+    if {$word eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && $word eq "END"} {
+      set in_obstruction 0
+      set skip 0
+    } elseif {$in_obstruction && $word eq "LAYER"} {
+      set skip [expr {[lindex [string trim $line] 1] eq "M6"}]
+    }
+    if {!$skip} {
+      puts $abstract $line
+    }
+  }
+  close $full
+  close $abstract
+  file delete $views/${top}_full.lef
 }

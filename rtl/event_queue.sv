@@ -1,8 +1,9 @@
-// Row event queue between the overhead extractor and the level engine. Events sit
-// in EVENT_DEPTH flop entries, each bank behind its own clock gate, and the oldest
-// one moves into the head register in every cycle in which the queue is not empty
-// and nothing was taken in the cycle before. An event that finds the queue full
-// with nothing leaving is dropped, counted and reported with its channel.
+// Row event queue between the overhead extractor and the level engine. The oldest
+// event always sits in entry 0, so a take loads the head register from entry 0 and
+// moves every other event one entry down, and a new event is written into the first
+// free entry. Each entry talks only to its neighbour, which keeps the storage free of
+// a wide read select. An event that finds the queue full with nothing leaving is
+// dropped, counted and reported with its channel.
 module event_queue
   import tcm_pkg::*;
 #(
@@ -25,53 +26,78 @@ module event_queue
   output logic [31:0] drop_count
 );
 
-  // Pointers and the count are 8 bits wide, so EVENT_DEPTH must stay below 256.
-  localparam logic [7:0] LAST_ENTRY = 8'(EVENT_DEPTH - 1);
-  localparam logic [7:0] FULL_COUNT = 8'(EVENT_DEPTH);
-
-  logic [7:0] count;
-  logic [7:0] write_pointer;
-  logic [7:0] read_pointer;
-  logic       full;
-  logic       take;
-  logic       push;
-  logic       drop_now;
-  logic       head_clk;
-  row_event_t entry_data [EVENT_DEPTH];
-  row_event_t oldest;
+  // Entry i holds an event exactly when occupied[i] is set, and the set bits are
+  // always entries 0 upwards.
+  logic [EVENT_DEPTH-1:0] occupied;
+  logic                   full;
+  logic                   take;
+  logic                   push;
+  logic                   drop_now;
+  logic                   head_clk;
+  row_event_t             entry_data [EVENT_DEPTH];
 
   // Take and drop rule
-  assign queue_empty = (count == 8'd0);
-  assign full = (count == FULL_COUNT);
-  assign take = !queue_empty && !engine_read;
+  assign queue_empty = !occupied[0];
+  assign full = occupied[EVENT_DEPTH-1];
+  assign take = occupied[0] && !engine_read;
   assign push = event_valid && (!full || take);
   assign drop_now = event_valid && full && !take;
 
-  // Entry banks
+  // Entries
   for (genvar index = 0; index < EVENT_DEPTH; index++) begin : g_entry
+    logic       below_occupied;
+    logic       above_occupied;
+    row_event_t above_data;
+    logic       last_occupied;
+    logic       first_free;
+    logic       load;
     logic       entry_clk;
     row_event_t stored;
 
+    if (index == 0) begin : g_bottom
+      assign below_occupied = 1'b1;
+    end else begin : g_upper
+      assign below_occupied = occupied[index-1];
+    end
+
+    if (index == EVENT_DEPTH - 1) begin : g_top
+      assign above_occupied = 1'b0;
+      assign above_data = '0;
+    end else begin : g_lower
+      assign above_occupied = occupied[index+1];
+      assign above_data = entry_data[index+1];
+    end
+
+    // A take moves the entry above down, or writes the new event into the
+    // last occupied entry. Without a take the new event goes to the first free one.
+    assign last_occupied = occupied[index] && !above_occupied;
+    assign first_free = below_occupied && !occupied[index];
+    assign load = take ? (above_occupied || (last_occupied && push))
+                       : (push && first_free);
+
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && (write_pointer == 8'(index))),
+      .enable      (load),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= event_in;
+      if (above_occupied)
+        stored <= above_data;
+      else
+        stored <= event_in;
     end
 
     assign entry_data[index] = stored;
-  end
 
-  // Oldest entry, an AND-OR of the decoded read pointer
-  always_comb begin
-    oldest = '0;
-    for (int index = 0; index < EVENT_DEPTH; index++) begin
-      if (read_pointer == 8'(index))
-        oldest = oldest | entry_data[index];
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        occupied[index] <= 1'b0;
+      else if (take && !push)
+        occupied[index] <= above_occupied;
+      else if (push && !take)
+        occupied[index] <= below_occupied;
     end
   end
 
@@ -84,29 +110,15 @@ module event_queue
   );
 
   always_ff @(posedge head_clk) begin
-    head <= oldest;
+    head <= entry_data[0];
   end
 
-  // Pointers, count and engine phases
+  // Engine phases
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 8'd0;
-      write_pointer <= 8'd0;
-      read_pointer <= 8'd0;
       engine_read <= 1'b0;
       engine_write <= 1'b0;
     end else begin
-      if (push && !take)
-        count <= count + 8'd1;
-      else if (take && !push)
-        count <= count - 8'd1;
-
-      if (push)
-        write_pointer <= (write_pointer == LAST_ENTRY) ? 8'd0 : write_pointer + 8'd1;
-
-      if (take)
-        read_pointer <= (read_pointer == LAST_ENTRY) ? 8'd0 : read_pointer + 8'd1;
-
       engine_read <= take;
       engine_write <= engine_read;
     end

@@ -2,7 +2,7 @@
 module tcm_slice
   import tcm_pkg::*;
 #(
-  parameter int LEVEL_LANES = 4,  // 4 to 7
+  parameter int LEVEL_LANES = 7,  // 4 to 7
   parameter int EVENT_DEPTH = 144
 ) (
   input  logic         core_clk,

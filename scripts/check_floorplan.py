@@ -307,6 +307,20 @@ for macro in macros:
     keep_out = (box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
     intrusions += sum(1 for inst in cells if inst.isPlaced() and overlap(inst.getBBox(), *keep_out))
 result("cells inside macro halos", intrusions, f"= 0 (halo {cfg['macros']['halo']} um)", intrusions == 0)
+
+# keep-outs: the wires-only part of each channel between a south pair
+for group in cfg["macros"].get("group", []):
+    if "wires_only_height" not in group:
+        continue
+    members = sorted((macro for macro in macros if macro.getMaster().getName() == group["master"]),
+                     key=lambda macro: macro.getBBox().xMin())
+    height = int(round(group["wires_only_height"] * dbu))
+    channels = [(members[index].getBBox().xMax(), core.yMin(), members[index + 1].getBBox().xMin(),
+                 core.yMin() + height) for index in range(0, len(members) - 1, 2)]
+    stray = sum(1 for inst in cells for channel in channels
+                if inst.isPlaced() and overlap(inst.getBBox(), *channel))
+    result(f"cells in wires-only channels", stray, f"= 0 (lower {group['wires_only_height']} um, "
+           f"{len(channels)} channels)", stray == 0 and len(channels) == len(members) // 2)
 short_rows = 0
 rows_in_halo = 0
 min_row = cfg["macros"]["min_row_width"] * dbu
