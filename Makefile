@@ -27,6 +27,7 @@ TECH = $(TECH_DIR)/tech.json $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
 ifeq ($(LEVEL),tcm_bank)
 PARTITION = tcm_slice
 PARTITION_VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(CURDIR)/build/$(PARTITION)/views/$(PARTITION)$(suffix))
+PARTITION_LAYOUT = $(CURDIR)/build/$(PARTITION)/views/$(PARTITION).lef $(CURDIR)/build/$(PARTITION)/final.gds
 FLOORPLAN_PY = flow/floorplan_top.py
 PDN_TCL = flow/pdn_top.tcl
 else
@@ -39,7 +40,7 @@ COMMON = flow/common.tcl $(SETTINGS) $(TECH) $(PARTITION_VIEWS)
 VIEWS_STAGE ?= place
 VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(BUILD_DIR)/views/$(LEVEL)$(suffix))
 
-.PHONY: all tech settings synth floorplan pdn scan place cts groute route final gds report check views partition-views clean clean-level
+.PHONY: all tech settings synth floorplan pdn scan place cts groute route final gds report check views partition-views signoff clean clean-level
 all: report check
 
 # technology set-up, common to every level
@@ -112,9 +113,10 @@ final: route
 
 # fake macros have no layout and stay empty cells in the stream
 gds: final
-	@$(STAMP)/gds --in flow/stream_gds.py $(TECH) $(BUILD_DIR)/final.def \
+	@$(STAMP)/gds --in flow/stream_gds.py $(TECH) $(BUILD_DIR)/final.def $(PARTITION_LAYOUT) \
 	  --out $(BUILD_DIR)/final.gds --log $(BUILD_DIR)/logs/gds.log \
-	  -- $(PYTHON_EXE) flow/stream_gds.py $(TECH_DIR)/tech.json $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+	  -- $(PYTHON_EXE) flow/stream_gds.py $(TECH_DIR)/tech.json $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds \
+	  $(PARTITION_LAYOUT)
 
 report: place
 	@$(STAMP)/report --in flow/report.tcl flow/report_layout.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT) \
@@ -141,6 +143,10 @@ partition-views:
 check: report
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(LEVEL) $(BUILD_DIR)/place.odb
 	$(OPENROAD_PYTHON) scripts/check_flow.py $(LEVEL) $(BUILD_DIR)
+
+# every level to GDS, the sign-off command on each and the own checks
+signoff:
+	NUM_THREADS=$(NUM_THREADS) scripts/signoff.sh
 
 clean-level:
 	rm -rf $(BUILD_DIR)

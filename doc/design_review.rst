@@ -168,8 +168,23 @@ bench runs pass on the RTL at commit ``1c54163`` (``runs/003_bench_mutants.rst``
        block M1 to M4 below it. Global route overflowed by 185,570 at 53% and by
        103,592 with a core 25% taller.
      - High
-     - None yet. The candidates are a queue laid out in banks that route locally,
-       fewer wires per entry, or a macro arrangement that leaves horizontal tracks
-       across the core.
-     - Slice global route, ``runs/006_slice_cts_groute.rst``
-     - open
+     - The queue shifts towards its head and writes a new event into the first
+       free entry, so each entry talks only to its neighbour and the read select is
+       gone. The placed signal wire fell from 1,002,000 um to 529,000 um.
+     - Slice global route and detailed route, ``runs/010_slice_routability.rst``;
+       every bench run
+     - global route passes
+   * - R17
+     - Found in the next global routes: with the queue fixed, 58,000 to 91,000 of
+       overflow remained, nearly all on gcells over the SRAMs, where no horizontal
+       track exists below M5. Cells in the channels between SRAM pairs talked to
+       cells in other channels, and with four lanes each shared lane read a row 3
+       and a row 2 macro about 90 um apart.
+     - High
+     - Seven level lanes, so that each lane reads and writes one level-state macro.
+       The SRAM pairs stand back to back, row 3, signatures, row 2. The lower 70 um
+       of each channel has no rows and carries only wires. The register files move
+       from under the tap pins to the north-west corner. Global route converged
+       with no overflow.
+     - Slice global route, ``runs/010_slice_routability.rst``
+     - global route passes

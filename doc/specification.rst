@@ -483,13 +483,40 @@ first synthesis of the full slice:
   pairs, their channels and the register files fit, and snapped to the row grid.
 
 The first synthesis gave 16,503 um2 with macros, about 7,500 um2 of cells, which
-makes the core (1.2 x 7,500 + 8,989) / 0.52 = 34,600 um2. Rounded for the macro
-pairs and the row grid this became a core of 233.82 x 155.79 um (36,427 um2) in a
-die of 238.14 x 160.11 um, which placed at 50.1% before the clock tree
-(``runs/002_slice_place.rst``). The first placement checks the estimate, and 53% is
-judged on the placed and routed slice. The die is two slice widths plus the channel between them, by two slice
-heights plus the spine. The outline is set in ``flow/tcm_slice.toml``, and the
-synthesis, placement and die figures are recorded in ``runs/``.
+made a core of 233.82 x 155.79 um (``runs/002_slice_place.rst``). The shifting
+queue added a select to every entry flop, so the outline was sized again from its
+synthesis, with the scan flops and a 12% allowance for repair and the clock tree
+counted separately (``flow/tcm_slice.toml``): 8,397 um2 of cells without buffers,
+1,169 um2 for scan, 1,150 um2 for repair, 8,989 um2 of macros and 400 um2 of taps
+make 20,105 um2, and at 53% a core of 37,934 um2. Snapped to 4,418 sites by 589
+rows, it is 238.572 x 159.03 um. The slice was at 52.9% after its clock tree and
+53.1% after global routing (``runs/010_slice_routability.rst``).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that introduced the shifting queue and seven lanes
+(``32ceb34``), with these outlines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size (um)
+     - Area (um2)
+   * - ``tcm_slice`` core
+     - 238.572 x 159.030
+     - 37,940
+   * - ``tcm_slice`` die (core plus 2.16 um on each side)
+     - 242.892 x 163.350
+     - 39,676
+   * - ``tcm_bank`` die
+     - 500.364 x 431.190
+     - 215,752
+
+The top's die is two slice widths plus the 10.26 um channel and the 2.16 um core
+margins, by two slice heights plus the 100.17 um spine. Later changes to the RTL are
+ECOs, applied as patches in ``eco/``.
 
 Floorplan
 ---------

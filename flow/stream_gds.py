@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Streams a routed DEF to GDS with KLayout and merges the kit's cell layouts.
 
-usage: stream_gds.py TECH_JSON DEF GDS
+usage: stream_gds.py TECH_JSON DEF GDS [PARTITION.lef PARTITION.gds ...]
 """
 
 import json
@@ -11,9 +11,11 @@ import klayout.db as kdb
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) < 4:
         sys.exit(__doc__)
-    tech_json, def_path, gds_path = sys.argv[1:]
+    tech_json, def_path, gds_path = sys.argv[1:4]
+    partition_lefs = [path for path in sys.argv[4:] if path.endswith(".lef")]
+    partition_gds = [path for path in sys.argv[4:] if path.endswith(".gds")]
     with open(tech_json) as handle:
         setup = json.load(handle)
 
@@ -22,7 +24,7 @@ def main():
     options = technology.load_layout_options
     # The technology file names its LEF relative to the DEF's folder, where
     # it isn't, and the vias would then be lost with only a warning.
-    options.lefdef_config.lef_files = [setup["tech_lef"], *setup["cell_lefs"], *setup["macro_lefs"]]
+    options.lefdef_config.lef_files = [setup["tech_lef"], *setup["cell_lefs"], *setup["macro_lefs"], *partition_lefs]
     options.lefdef_config.read_lef_with_def = False
 
     layout = kdb.Layout()
@@ -38,6 +40,13 @@ def main():
             cell.clear()
     for gds in setup["gds"]:
         layout.read(gds)
+
+    # A partition's stream brings its own copies of the kit's cells, which
+    # are the same layouts, so each of its cells replaces the one of its name.
+    partition_options = kdb.LoadLayoutOptions()
+    partition_options.cell_conflict_resolution = kdb.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for gds in partition_gds:
+        layout.read(gds, partition_options)
 
     streamed = kdb.Layout()
     streamed.dbu = layout.dbu

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something, with its record. Timing is at SS with the
+Every run that decided something, with its record. The own checks are recorded in
+``005_own_checks``, ``008_scan_shift`` and ``009_correlation_scripts``. Timing is at SS with the
 mode's SDC; figures that involve an SRAM rest on its typical-only view and are
 estimates.
 
@@ -71,3 +72,12 @@ estimates.
      - 242,962, then 1,689
      - not run
      - die 490.86 x 425.79 um
+   * - ``010_slice_routability``
+     - tcm_slice
+     - global route
+     - -10.2
+     - -11.6
+     - +13.0 SS, -3.5 FF
+     - 0
+     - not run
+     - core 37,940 um2, 53%

@@ -43,7 +43,7 @@ step lane_bench
 step python3 scripts/four_state.py --out build/ci/four_state
 
 step verdict build/ci/bank_function.log \
-  signoff run signoff/tcm_bank.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_bank_function
+  signoff run signoff/tcm_bank.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci_bank_function
 step verdict build/ci/slice_function.log \
   signoff run signoff/tcm_slice.toml --only lock,design -j "$threads" --out build/signoff/ci_slice_function
 
