@@ -40,7 +40,7 @@ COMMON = flow/common.tcl $(SETTINGS) $(TECH) $(PARTITION_VIEWS)
 VIEWS_STAGE ?= place
 VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(BUILD_DIR)/views/$(LEVEL)$(suffix))
 
-.PHONY: all tech settings synth floorplan pdn scan place cts groute route final gds report check views partition-views signoff clean clean-level
+.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco final gds report check views partition-views signoff clean clean-level
 all: report check
 
 # technology set-up, common to every level
@@ -57,7 +57,7 @@ settings:
 synth: tech settings $(if $(PARTITION),partition-views)
 	@$(STAMP)/synth --in flow/synth.tcl flow/abc_delay.script $(BUILD_DIR)/settings_synth.tcl $(TECH) $(RTL) \
 	  $(PARTITION_VIEWS) \
-	  --out $(BUILD_DIR)/synth.v --log $(BUILD_DIR)/logs/synth.log \
+	  --out $(BUILD_DIR)/synth.v $(BUILD_DIR)/synth_bus.v --log $(BUILD_DIR)/logs/synth.log \
 	  -- $(YOSYS) -q -c flow/synth.tcl
 
 floorplan: synth
@@ -105,8 +105,14 @@ route: groute
 	  --out $(BUILD_DIR)/route.odb $(BUILD_DIR)/reports/$(LEVEL)_route.png --log $(BUILD_DIR)/logs/route.log \
 	  -- sh -c '$(OPENROAD_RUN) flow/route.tcl && STAGE=route $(LAYOUT_REPORT)'
 
-final: route
-	@$(STAMP)/final --in flow/finish.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/route.odb \
+# repair on extracted parasitics, routing only the nets that changed
+eco: route
+	@$(STAMP)/eco --in flow/eco.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/route.odb \
+	  --out $(BUILD_DIR)/eco.odb --log $(BUILD_DIR)/logs/eco.log \
+	  -- $(OPENROAD_RUN) flow/eco.tcl
+
+final: eco
+	@$(STAMP)/final --in flow/finish.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/eco.odb \
 	  --out $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef \
 	  --log $(BUILD_DIR)/logs/final.log \
 	  -- $(OPENROAD_RUN) flow/finish.tcl

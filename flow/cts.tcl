@@ -129,6 +129,12 @@ foreach {clock iterm} $partition_clock_pins {
   puts "cts: [$inst getName] $clock pin on [$buffer getName], fed from the $clock port"
 }
 
+# the port nets now reach across the die to the partition buffers
+if {[llength $partition_clock_pins]} {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $cfg(cts,max_port_wire)
+}
+
 global_connect
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and SPEF, and timing on extracted parasitics
 source [file dirname [info script]]/common.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 read_corners [list $tech(slow) $tech(fast)]
 set_estimates
 set ::clock_tree_built 1
@@ -9,6 +9,21 @@ read_flow_sdc
 
 global_connect
 check_placement -verbose
+
+# Port bits get plain bus names (tap_data[0] rather than tap_data\[0\]), so
+# that the netlist, DEF and SPEF carry the RTL's buses, as the views do.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set bit [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+  if {$bit ne $name} {
+    set net [$bterm getNet]
+    $bterm rename $bit
+    if {$net ne "NULL" && [$net getName] eq $name} {
+      $net rename $bit
+    }
+  }
+}
 
 # Database and DEF go out ahead of extraction, which drops the router's patches
 write_db $build/final.odb

@@ -81,6 +81,11 @@ opt_clean -purge
 # constants from tie cells, one of each kind; the floorplan spreads them
 setundef -zero
 hilomap -singleton -hicell {*}$tech(tie_high) -locell {*}$tech(tie_low)
+
+# Sign-off simulates a netlist whose ports are the RTL's buses. The flow's
+# own netlist has every port bit split out, as the scan and pin scripts
+# find them.
+write_verilog -noexpr -noattr -nohex -nodec $build/synth_bus.v
 splitnets -ports -format \[\]
 opt_clean -purge
 check -assert -mapped

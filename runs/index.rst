@@ -81,3 +81,12 @@ estimates.
      - 0
      - not run
      - core 37,940 um2, 53%
+   * - ``011_bank_cts_trial``
+     - tcm_bank
+     - clock tree failed (hold repair out of buffers)
+     - +99.4 (placement, ideal clocks)
+     - n/a
+     - -278.1 before repair
+     - not routed
+     - not run
+     - die 500.364 x 431.190 um

@@ -4,7 +4,7 @@ design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/tcm_bank/synth.v"
+synth = "build/tcm_bank/synth_bus.v"
 odb = "build/tcm_bank/final.odb"
 gds = "build/tcm_bank/final.gds"
 

@@ -3,7 +3,7 @@ include = "signoff/tcm_slice.limits.toml"
 design = "designs/tcm_slice.json"
 
 [files]
-synth = "build/tcm_slice/synth.v"
+synth = "build/tcm_slice/synth_bus.v"
 odb = "build/tcm_slice/final.odb"
 gds = "build/tcm_slice/final.gds"
 
@@ -61,3 +61,10 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [[macro]]
 name = "fakeram7_256x256"
 model = ["rtl/macros/fakeram7_256x256.sv"]
+
+# The slice answers with the valid bit clear, and the top's second engine
+# sets it when it writes the entry. Bit 255 is always zero.
+[[allow]]
+what = "constant_output"
+names = ["snap_rdata[252]", "snap_rdata[255]"]
+reason = "snapshot entry bits that the slice never sets: valid (set by the top) and bit 255 (zero)"
