@@ -90,3 +90,12 @@ estimates.
      - not routed
      - not run
      - die 500.364 x 431.190 um
+   * - ``012_slice_route_signoff``
+     - tcm_slice
+     - GDS and a whole sign-off run (before the timing ECO)
+     - -68.3 at sign-off (+15.4 in the flow)
+     - 59 endpoints
+     - -14.4 FF at sign-off
+     - 0
+     - 0 violations (routed); sign-off DRC passes
+     - core 37,940 um2, 53.1%

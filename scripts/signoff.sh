@@ -30,7 +30,8 @@ for level in tcm_slice tcm_bank; do
   # exits 0 on PASS and on OPEN, where every miss stands in signoff/pending
   step "${level}_signoff" signoff run signoff/$level.toml -j "$threads" --out build/signoff/$level
 
-  # own checks
+  # own checks; the placement reports give the stage margins their first row
+  step "${level}_place_reports" make LEVEL=$level NUM_THREADS="$threads" VIEWS_STAGE=final report
   step "${level}_targets" openroad -python -no_splash -no_init -exit -threads "$threads" \
     scripts/check_targets.py $level build/$level/final.odb
   step "${level}_rc" openroad -python -no_splash -no_init -exit -threads "$threads" \

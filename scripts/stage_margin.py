@@ -43,12 +43,14 @@ if report_text:
         fail(f"{arguments.signoff} is a run of {report.get('top')}, not {arguments.level}")
     if report.get("early") or "slack" in report.get("not_run", []):
         fail(f"{arguments.signoff} did not time the layout (early run, or slack not run)")
-    figures = dict(report.get("figures", {}))
+    figures = {}
     for check in report.get("checks", {}).values():
         figures.update(check.get("figures", {}))
+    figures.update(report.get("figures", {}))
     for name, value in figures.items():
         match = re.fullmatch(r"setup_slack_([a-z0-9]+)_(ss|SS)_ns", name)
-        if match and value is not None:
+        # checks also give per-item tables, which are not figures
+        if match and isinstance(value, (int, float)):
             signoff[match.group(1)] = 1000.0 * float(value)
 if report_text and not signoff:
     fail(f"{arguments.signoff}/report.json gives no setup_slack_MODE_SS_ns figure")
