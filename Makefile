@@ -105,14 +105,16 @@ route: groute
 	  --out $(BUILD_DIR)/route.odb $(BUILD_DIR)/reports/$(LEVEL)_route.png --log $(BUILD_DIR)/logs/route.log \
 	  -- sh -c '$(OPENROAD_RUN) flow/route.tcl && STAGE=route $(LAYOUT_REPORT)'
 
-# repair on extracted parasitics, routing only the nets that changed
+# Repair on extracted parasitics, routing only the nets that changed. Not in
+# the chain yet: its first run left the router with 1.8 million violations
+# (runs/012_slice_route_signoff.rst).
 eco: route
 	@$(STAMP)/eco --in flow/eco.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/route.odb \
 	  --out $(BUILD_DIR)/eco.odb --log $(BUILD_DIR)/logs/eco.log \
 	  -- $(OPENROAD_RUN) flow/eco.tcl
 
-final: eco
-	@$(STAMP)/final --in flow/finish.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/eco.odb \
+final: route
+	@$(STAMP)/final --in flow/finish.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/route.odb \
 	  --out $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef \
 	  --log $(BUILD_DIR)/logs/final.log \
 	  -- $(OPENROAD_RUN) flow/finish.tcl

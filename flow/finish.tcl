@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and SPEF, and timing on extracted parasitics
 source [file dirname [info script]]/common.tcl
 
-read_db $build/eco.odb
+read_db $build/route.odb
 read_corners [list $tech(slow) $tech(fast)]
 set_estimates
 set ::clock_tree_built 1

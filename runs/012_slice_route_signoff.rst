@@ -52,10 +52,17 @@ Causes and fixes
 * Timing and slew: sign-off derates every path by 5% and extracts more coupling on
   long high-fanout nets than the flow does. The flow's STA ignored
   ``set_timing_derate`` once its corners were defined (the slack did not move), so
-  a scripted ECO stage (``flow/eco.tcl``) now repairs on the routed database with
-  margins in its place: 80 ps of setup, 15 ps of hold and a 200 ps slew limit.
-  Before it, 180 endpoints had less than 80 ps of setup slack and 455 less than
-  15 ps of hold slack at the flow's extraction.
+  a scripted ECO stage (``flow/eco.tcl``, ``make eco``) repairs on the routed
+  database with margins in its place: 80 ps of setup, 15 ps of hold and a 200 ps
+  slew limit. Before it, 180 endpoints had less than 80 ps of setup slack and 455
+  less than 15 ps of hold slack at the flow's extraction. Its first run on a copy
+  of the routed slice added 754 slew buffers, 649 hold buffers and 281 resized or
+  swapped cells (1,762 cells, 3,233 nets to route again) and met the margins, but
+  the detailed router then counted 1,831,018 violations part way through its first
+  pass, and the run was stopped. The likely cause is the fill, which the stage
+  places again with its decaps' M1 shapes across wires that are already routed.
+  The stage is therefore not in the chain to ``final`` yet, and the slice's timing
+  misses stand.
 * Ports: synthesis splits every port into bits for the flow's scripts, and sign-off
   simulates and estimates power against the RTL's buses. Synthesis now also writes
   ``synth_bus.v``, and the final stage gives the port bits plain bus names.
