@@ -1,19 +1,13 @@
 # Final database, DEF, netlist and SPEF, and timing on extracted parasitics
 source [file dirname [info script]]/common.tcl
 
-read_db $build/route.odb
-read_corners [list $tech(slow) $tech(fast)]
-set_estimates
-set ::clock_tree_built 1
-read_flow_sdc
-
-global_connect
-check_placement -verbose
-
 # Port bits get plain bus names (tap_data[0] rather than tap_data\[0\]), so
-# that the netlist, DEF and SPEF carry the RTL's buses, as the views do.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
+# that the netlist, DEF and SPEF carry the RTL's buses, as the views do. The
+# renaming is done on a private copy before the timing network is built:
+# renamed in place, the SPEF reader crashed on the ports.
+set private [odb::dbDatabase_create]
+odb::read_db $private $build/route.odb
+foreach bterm [[[$private getChip] getBlock] getBTerms] {
   set name [$bterm getName]
   set bit [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
   if {$bit ne $name} {
@@ -24,6 +18,17 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+odb::write_db $private $build/final_named.odb
+odb::dbDatabase_destroy $private
+read_db $build/final_named.odb
+file delete $build/final_named.odb
+read_corners [list $tech(slow) $tech(fast)]
+set_estimates
+set ::clock_tree_built 1
+read_flow_sdc
+
+global_connect
+check_placement -verbose
 
 # Database and DEF go out ahead of extraction, which drops the router's patches
 write_db $build/final.odb

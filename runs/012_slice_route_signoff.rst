@@ -74,6 +74,27 @@ Causes and fixes
   They need better tests and stand in ``signoff/pending``.
 * Clocks: the port-skew and clock-slew misses come from the tree and are open.
 
+Second run
+~~~~~~~~~~
+
+With the bus ports and the ``[[allow]]`` rows in place, the slice was run again
+(``signoff run signoff/tcm_slice.toml -j 10 --record``), on a final database whose
+ports carry bus names and the GDS of the first run (the same layout). 22 checks
+passed, among them gate-level simulation (16 items), power (54.97 mW) and static
+IR drop, and the misses were those of ``signoff/pending``::
+
+    OPEN  electrical   slew/func/SS: 429 pins over; worst _106468_/B 0.438 ns (at most 0.32)
+    OPEN  slack        setup/func/SS: -0.068284 ns; hold/func/FF: -0.014395 ns
+    OPEN  clocks       port_skew/func/SS/core_clk: 0.063614 ns (at most 0.05)
+    OPEN  mutants      all: 76.667 % (at least 85)
+    FAIL  record       nothing fails under the pending row tcm_slice:record: remove the row
+
+The recorded figures are in ``runs/signoff.csv``, and the record row is gone from
+the pending list. The final stage first crashed in ``read_spef`` (signal 11) after
+renaming the ports in place, and wrote a netlist that still had the split ports; it
+now renames them on a private copy of the routed database before the timing
+network is built.
+
 Own checks on the routed slice
 ------------------------------
 

@@ -12,10 +12,12 @@ east. The block holds 36 SRAM macros.
 ![tcm_slice after global routing](runs/img/tcm_slice_groute_congestion_f.png)
 
 The design is **not signed off**. The RTL is frozen (commit `32ceb34`, outlines in
-`doc/specification.rst`, section RTL freeze). The slice places, builds its clock
-tree and scan chains, and globally routes with no overflow at 53%
-(`runs/010_slice_routability.rst`); its detailed route, GDS and sign-off run are
-recorded in the run table as they land. The top is placed on early slice views.
+`doc/specification.rst`, section RTL freeze). The slice is routed to no violation,
+streamed to GDS and run through `signoff run`: placement, routing, grid, DRC, LVS,
+equivalence, crossings, bench and coverage pass, and setup, hold, slew, clock skew
+and slice-level mutants miss (`runs/012_slice_route_signoff.rst`, misses in
+`signoff/pending`). The top is placed and its first clock tree fails
+(`runs/011_bank_cts_trial.rst`).
 
 ## Targets and results
 
@@ -27,43 +29,60 @@ Figures come from the run records in `runs/` and the commit named there.
 | Testbench on RTL | 8 runs pass | 8 of 8 pass | signoff bench, commit `32ceb34` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff mutants, commit `32ceb34` |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | signoff coverage, commit `32ceb34` |
-| Slice utilisation | 53% | 52.9% after the tree, 53.1% after global route | `runs/010_slice_routability.rst` |
+| Slice utilisation | 53% | 52.9% after the tree, 53.1% routed | `runs/010_slice_routability.rst`, `runs/012_slice_route_signoff.rst` |
 | Slice outline | about 1.5:1 | 238.572 x 159.03 um core (1.50:1) | `runs/010_slice_routability.rst` |
 | Slice global route | no overflow | 0 | `runs/010_slice_routability.rst` |
 | Slice timing after global route, SS / FF | setup and hold >= 0 | setup -10.2 ps (3 endpoints), hold +13.0 / -3.5 ps (1 endpoint) | `runs/010_slice_routability.rst` |
+| Slice detailed route | no violation | 0 violations, 27 min | `runs/012_slice_route_signoff.rst` |
+| Slice sign-off timing, SS / FF | setup and hold >= 0 | setup -68.3 ps (59 endpoints), hold -14.4 ps at FF (3 endpoints) | `runs/012_slice_route_signoff.rst` |
+| Slice DRC and LVS at sign-off | pass | pass | `runs/012_slice_route_signoff.rst` |
+| Slice slew and clocks at sign-off | locked limits | 429 pins over 320 ps; port skew 63.6 ps (limit 50); 21 clock pins over 60 ps | `runs/012_slice_route_signoff.rst` |
+| Unit R and C of the estimates, slice | within 5% of extraction | R within 0.1%; C 0.6% (M2), 37.5% (M3), 14.2% (M4), 55.5% (M5) high | `runs/012_slice_route_signoff.rst` |
+| Stage WNS against sign-off, slice | at most 20 ps optimistic | placement +70.7, clock tree +71.6, global route +38.1 ps | `runs/012_slice_route_signoff.rst` |
+| Slice clock insertion at SS | reported | 335.0 to 463.9 ps, mean 363.1 ps | `runs/012_slice_route_signoff.rst` |
 | Slice cells | plan 22,000, `cells = 44000` | 64,762 mapped (over, see below) | `runs/010_slice_routability.rst` |
 | Top's own cells | plan 14,000, `cells = 28000` | 17,085 at the flow's synthesis (4,735 of them QN inverters) | `runs/004_bank_place.rst` |
 | Channel between slices | at most 12 um | 10.26 um | `runs/004_bank_place.rst` |
 | No unknown control output after reset | none | none in 31,362 samples | `runs/005_own_checks.rst` |
 | Scan shift through every chain | no broken or unknown bit | slice 8 of 8 chains (clock-tree netlist) | `runs/008_scan_shift.rst` |
-| SLVT share, slice | at most 28% | 10.1% (first placement) | `runs/002_slice_place.rst` |
-| Setup, hold, IR, DRC, LVS at sign-off | locked limits | not run | |
+| SLVT share, slice | at most 28% | 4.1% routed | `runs/012_slice_route_signoff.rst` |
+| Top: clock tree, routing and sign-off | locked limits | clock tree failed in hold repair; nothing later run | `runs/011_bank_cts_trial.rst` |
+| IR drop and power at sign-off | locked limits | not run: the slice's run stopped on port names, now fixed | `runs/012_slice_route_signoff.rst` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the RTL of both levels (frozen), the reference
 model and the self-checking testbench, the constraints of both levels in both
-modes, the flow through global routing of the slice, the floorplan, target and
-flow checks, the four-state simulation, the scan shift simulation, and the early
-sign-off runs of both levels.
+modes, the slice from synthesis to a DRC- and LVS-clean GDS with its views, the
+floorplan, target and flow checks, the four-state simulation, the scan shift
+simulation (on the slice's clock-tree netlist), and the early sign-off runs of
+both levels.
 
-Open, each with its figure in the run records:
+Open, each with its figure in the run records and in `signoff/pending`:
 
-- The slice's detailed route, GDS, routed views and whole sign-off run.
-- The top's clock tree, routing, GDS and sign-off run. Its figures so far rest on
-  views of the placed slice and are estimates.
+- Slice timing at sign-off: setup -68.3 ps and hold -14.4 ps. The flow's own
+  extraction read +15.4 / -1.0 ps, because its STA does not apply sign-off's 5%
+  derate. The scripted ECO stage (`make eco`) met its margins on a copy of the
+  routed slice, but its detailed route stalled with 1.8 million violations, most
+  likely from fill placed again over routed wires, so it is not in the chain yet.
+- Slice slew (429 pins over 320 ps), port skew (63.6 ps against 50) and clock slew
+  (21 clock pins over 60 ps at TT).
+- The estimates' unit capacitance on M3 to M5 (up to 55.5% over extraction) and the
+  stage margins (up to 71.6 ps optimistic against sign-off).
+- Slice-level mutants: 23 of 30 (bar 85%). At the top, 28 of 30 and 19 of 20 pass;
+  the survivors there are the context register file's read enable stuck at 1 and
+  bit 19 of a slice's dropped-event count stuck at 0 (the bench never drops 2^19
+  events).
+- The top: its clock tree delivers the slices' clock pins after its own registers,
+  and hold repair runs out of buffers. Its routing, GDS, flat timing, scan shift
+  simulation and sign-off run have not run.
 - The slice is 64,762 cells against the planned 22,000 and the limits' setting of
   44,000, because the 144-entry event queue that the rated aligned burst needs is
   held in flops with a select in front of each. The block comes to about 290,000
   instances rather than 102,000. The specification gives the derivation.
-- The context register files moved to the slice's north-west corner to clear the
-  front end's wiring, and their write data is the slice's worst setup path after
-  global routing (-10.2 ps).
-- Two mutants survive: the context register file's read enable stuck at 1, and bit
-  19 of a slice's dropped-event count stuck at 0 (the bench never drops 2^19
-  events). Both need a better test.
-- Gate-level simulation, equivalence, crossings, sign-off timing with extracted
-  parasitics, power, IR drop, DRC and LVS have not run.
+- The flow reruns every stage of a level when any of its settings changes, and
+  when the thread count changes, because each stage reads the level's whole
+  settings file and its command line.
 
 ## Building
 
