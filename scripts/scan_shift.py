@@ -202,6 +202,14 @@ def read_netlist(path):
     return modules
 
 
+def input_port_bit(module, net):
+    """Whether a net is an input port or a bit of an input bus."""
+    port = module.ports.get(net) or module.ports.get(net.split("[")[0])
+    if port is None or port[0] != "input":
+        return False
+    return net in module.ports or net in port_bits(module, net.split("[")[0])
+
+
 def port_bits(module, name):
     kind, declared, raw = module.ports[name]
     if declared is None:
@@ -346,7 +354,7 @@ class Tracer:
             if net is None or net in seen:
                 return None, f"loop or open at {net}"
             seen.add(net)
-            if net in module.ports and module.ports[net][0] == "input":
+            if input_port_bit(module, net):
                 return ("~" if inversions % 2 else "") + net, None
             driver = driven.get(net)
             if driver is None:
@@ -389,7 +397,7 @@ class Tracer:
             if net.startswith("1'b"):
                 chain["broken"] = f"{last} on constant {net[3:]}"
                 break
-            if net in module.ports and module.ports[net][0] == "input":
+            if input_port_bit(module, net):
                 if net.startswith(SCAN_IN):
                     chain["scan_in"] = net
                 else:
