@@ -64,6 +64,23 @@ small buffers, and the top's own tree spreads over 570 ps because its gated
 branches (the second engine's write gates, 256 sinks each) are not balanced with
 the rest.
 
+A fourth attempt (commit ``f570b88``) left the slice pins on the tree, whose
+builder reads the slice's insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path``) from the views of the routed slice, copied into the top's
+build for this trial. The slice pins then came early enough, but the top's own
+registers spread further::
+
+    ss insertion delay at 5840 register clock pins: mean 690.3, least 260.5, most 899.2 ps
+      893.6 source latency snap_req[1]_reg/CLK ^
+     -353.8 target latency u_slice1/core_clk ^
+      551.2 setup skew
+    cts_tree ss  hold  WNS   -562.1 ps  TNS  -139152.2 ps  failing endpoints 1628
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The slice's registers sit about 363 ps behind its pin, so at about 717 ps, near
+the top registers' mean of 690 ps; what is left is the top tree's own spread of
+640 ps.
+
 Next: a trunk of our own from the port to the four slice pins with matched
 lengths and large buffers, the top's register tree built behind it with an
 insertion delay set to the slice's, and the gated branches balanced. The top's
