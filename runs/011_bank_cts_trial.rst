@@ -19,9 +19,10 @@ Clock tree
 
 The first attempt failed on missing settings (``[cts]`` and the scan stitching
 keys had never been given for the top). The second put the slices' clock pins on
-the register tree like the snapshot SRAMs. The third, in the flow now, hangs each
+the register tree like the snapshot SRAMs. The third hung each
 slice's clock pin on its own buffer fed from the ``core_clk`` port, with repeaters
-on the port net every 100 um (``repair_clock_nets``, 14 buffers). Scan stitching
+on the port net every 100 um (``repair_clock_nets``, 14 buffers). The fourth,
+in the flow now, is described below. Scan stitching
 now keeps each chain in one clock domain: 4 chains on ``core_clk`` (922 to 925
 flops), 3 on ``fabric_clk`` (640 to 641) and 1 on ``cfg_clk`` (213).
 
