@@ -116,12 +116,14 @@ Own checks on the routed slice
    * - Clock insertion at SS (``clock_report.tcl``)
      - registers 335.0 to 463.9 ps, mean 363.1; SRAMs 375.1 to 439.8 ps; spread 128.9 ps
      - reported
-   * - Scan shift through every chain (``scan_shift.py``)
-     - not run on this netlist
-     -
+   * - Scan shift through every chain (``scan_shift.py``), final netlist
+     - 8 chains, 16,015 flops, 2,001 and 2,002 long, 129 s
+     - pass
 
 The estimates' capacitance model assumes a wire between routed layers with its
 neighbours at the minimum spacing half the time, which suits M2 but not the
 sparser M3 and M5 of this slice (41% and 13% of their tracks at global route). The
 stage margins were set before any sign-off figure existed and do not cover the
 derate.
+
+.. image:: img/tcm_slice_route.png

@@ -9,7 +9,7 @@ AXI4-Lite registers, moves the error counters into snapshot SRAMs once a second,
 raises interrupts and carries another block's 640-bit through bus from west to
 east. The block holds 36 SRAM macros.
 
-![tcm_slice after global routing](runs/img/tcm_slice_groute_congestion_f.png)
+![tcm_slice routed: six SRAMs on the south edge with wires-only channels, register files in the north-west corner](runs/img/tcm_slice_route.png)
 
 The design is **not signed off**. The RTL is frozen (commit `32ceb34`, outlines in
 `doc/specification.rst`, section RTL freeze). The slice is routed to no violation,
@@ -44,10 +44,10 @@ Figures come from the run records in `runs/` and the commit named there.
 | Top's own cells | plan 14,000, `cells = 28000` | 17,085 at the flow's synthesis (4,735 of them QN inverters) | `runs/004_bank_place.rst` |
 | Channel between slices | at most 12 um | 10.26 um | `runs/004_bank_place.rst` |
 | No unknown control output after reset | none | none in 31,362 samples | `runs/005_own_checks.rst` |
-| Scan shift through every chain | no broken or unknown bit | slice 8 of 8 chains (clock-tree netlist) | `runs/008_scan_shift.rst` |
+| Scan shift through every chain | no broken or unknown bit | slice: 8 of 8 chains of the final netlist (16,015 flops); top not run | `runs/012_slice_route_signoff.rst` |
 | SLVT share, slice | at most 28% | 4.1% routed | `runs/012_slice_route_signoff.rst` |
 | Top: clock tree, routing and sign-off | locked limits | clock tree failed in hold repair; nothing later run | `runs/011_bank_cts_trial.rst` |
-| IR drop and power at sign-off | locked limits | not run: the slice's run stopped on port names, now fixed | `runs/012_slice_route_signoff.rst` |
+| Slice IR drop, power and gate-level simulation at sign-off | locked limits | pass (54.97 mW) | `runs/012_slice_route_signoff.rst` |
 
 ## What is closed and what is open
 
@@ -55,8 +55,8 @@ Closed: the specification (`doc/`), the RTL of both levels (frozen), the referen
 model and the self-checking testbench, the constraints of both levels in both
 modes, the slice from synthesis to a DRC- and LVS-clean GDS with its views, the
 floorplan, target and flow checks, the four-state simulation, the scan shift
-simulation (on the slice's clock-tree netlist), and the early sign-off runs of
-both levels.
+simulation of the slice's final netlist, and the early sign-off runs of both
+levels. The slice's whole sign-off run ends OPEN apart from the misses below.
 
 Open, each with its figure in the run records and in `signoff/pending`:
 
