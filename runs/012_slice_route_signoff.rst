@@ -95,6 +95,10 @@ renaming the ports in place, and wrote a netlist that still had the split ports;
 now renames them on a private copy of the routed database before the timing
 network is built.
 
+A third run, on the final database, netlist and GDS written again by the fixed
+final stage, ended ``SIGNOFF OPEN tcm_slice (not signed off): 22 passed; open:
+mutants, slack, clocks, electrical``, with the same figures as the second.
+
 Own checks on the routed slice
 ------------------------------
 

@@ -56,7 +56,8 @@ model and the self-checking testbench, the constraints of both levels in both
 modes, the slice from synthesis to a DRC- and LVS-clean GDS with its views, the
 floorplan, target and flow checks, the four-state simulation, the scan shift
 simulation of the slice's final netlist, and the early sign-off runs of both
-levels. The slice's whole sign-off run ends OPEN apart from the misses below.
+levels. The slice's whole sign-off run ends `SIGNOFF OPEN`: every miss below
+stands in `signoff/pending`.
 
 Open, each with its figure in the run records and in `signoff/pending`:
 
