@@ -89,3 +89,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_tap_gbps"
 min = 1024
+
+# outline fixed at RTL freeze: four slices, 10.26 um channel, spine
+[[goal]]
+figure = "die_area_um2"
+max = 215752

@@ -28,3 +28,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 53% utilisation, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 39677
