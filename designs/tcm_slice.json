@@ -49,7 +49,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_slice0",

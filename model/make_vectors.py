@@ -15,7 +15,7 @@ from tcm_model import (  # noqa: E402
 
 GENERATOR = "model/make_vectors.py"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-OUTPUT = os.path.join(ROOT, "tb", "vectors")
+OUTPUT = os.path.join(ROOT, "tests", "cases")
 
 # sections of the bench's vector memory, in 32-bit words
 PROG_BASE = 0x00000

@@ -1444,7 +1444,7 @@ module tcm_bank_tb;
     initial_reset();
     case (test_name)
       "workload", "reset_alone", "envelope", "levels", "snapshot": begin
-        path = {"tb/vectors/", test_name, ".hex"};
+        path = {"tests/cases/", test_name, ".hex"};
         for (int index = 0; index < VEC_WORDS; index++)
           vec[index] = '0;
         $readmemh(path, vec);

@@ -151,7 +151,7 @@ and Python 3.11. The ASAP7 platform is read where it lies in
 | `make LEVEL=tcm_bank place` | the top level on the slice's views |
 | `make signoff` | every level to GDS, `signoff run` on each, and the own checks (hours) |
 | `python3 model/tcm_model.py --selftest` | the reference model's own tests |
-| `python3 model/make_vectors.py` | regenerates `tb/vectors/` |
+| `python3 model/make_vectors.py` | regenerates the bench vectors in `tests/cases/` |
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -166,7 +166,8 @@ floorplan check and flow gate, and runs `signoff run --early` on both levels.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` has models of the three SRAMs |
-| `tb/`, `model/` | the top-level testbench, its vectors, the slice's own bench, and the Python reference model |
+| `tb/`, `model/` | the top-level testbench, the slice's own bench, the level evaluator's unit bench, a clock-gate cell model for simulation, and the Python reference model |
+| `tests/` | the four-state bench, and in `tests/cases/` the bench vectors that `model/make_vectors.py` writes |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the make stages, per-level settings and the technology set-up |
 | `scripts/` | CI, the floorplan check and the flow gate |
