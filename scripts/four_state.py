@@ -56,7 +56,8 @@ lines = [line for line in ran.stdout.splitlines() if line.strip() and "$finish c
 for line in lines:
     if line.startswith(("FOUR-STATE", "four_state")):
         print(line)
-print(f"four_state: compile {compile_s:.1f} s, simulation {run_s:.1f} s, log {log.relative_to(ROOT)}")
+shown = log.relative_to(ROOT) if log.is_relative_to(ROOT) else log
+print(f"four_state: compile {compile_s:.1f} s, simulation {run_s:.1f} s, log {shown}")
 
 passed = (ran.returncode == 0 and bool(lines) and lines[-1] == "FOUR-STATE PASS"
           and not any(line.startswith("FOUR-STATE FAIL") for line in lines))
