@@ -99,6 +99,12 @@ A third run, on the final database, netlist and GDS written again by the fixed
 final stage, ended ``SIGNOFF OPEN tcm_slice (not signed off): 22 passed; open:
 mutants, slack, clocks, electrical``, with the same figures as the second.
 
+Its static IR check takes each rail as an ideal supply over the slice's 90 M6 pin
+shapes and reads::
+
+    drop/VSS     0.66971 % (at most 0.75), 4.69 mV at u_frame_context.u_context_odd.u_macro
+    drop/VDD     0.67529 % (at most 0.75), 4.73 mV at u_frame_context.u_context_odd.u_macro
+
 Own checks on the routed slice
 ------------------------------
 

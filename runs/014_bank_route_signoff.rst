@@ -285,6 +285,15 @@ layout ended::
 
 with the same figures; ``runs/signoff.csv`` holds its figures.
 
+Static IR drop passed in both passes. The check takes each rail as an ideal
+supply over the top's 23 M9 pin shapes along their whole length, so any drop in
+the chip's grid above M9 is not part of it::
+
+    first pass   drop/VSS  0.75586 % (at most 2.25), 5.29 mV at clkbuf_trunk_core_clk_0
+                 drop/VDD  0.73714 % (at most 2.25), 5.16 mV at clkbuf_trunk_core_clk_1
+    ECO pass     drop/VSS  0.89029 % (at most 2.25), 6.23 mV at clkbuf_eco_slew_432253
+                 drop/VDD  0.88329 % (at most 2.25), 6.18 mV at clkbuf_eco_slew_432253
+
 The sign-off command's own port budgets differ from the flow's SDC at the
 tap inputs: its worst hold, ``tap0_data[42]`` into the tap's first stage, is
 not among the flow's misses at all. The flow's SDC should carry the same
@@ -325,6 +334,22 @@ Own checks on the second pass
      - core registers 560.2 to 697.7 ps (mean 588.4), cfg 630.3 to 638.7,
        fabric 460.7 to 590.5, SRAMs and slice pins 338.7 to 508.0
      - reported
+
+The scan shift of the second pass traced every chain to its own ``scan_in``
+with as many inversions as flops, and passed each one::
+
+    chain                        length inversions  clock        result
+    scan_in[0] -> scan_out[0]       213        213  cfg_clk      pass
+    scan_in[1] -> scan_out[1]       925        925  core_clk     pass
+    scan_in[4] -> scan_out[4]       922        922  core_clk     pass
+    scan_in[5] -> scan_out[5]       641        641  fabric_clk   pass
+    scan_in[7] -> scan_out[7]       640        640  fabric_clk   pass
+    scan_in[8] -> scan_out[8]      2002       2002  core_clk     pass
+    scan_in[15] -> scan_out[15]    2001       2001  core_clk     pass
+    PASS scan_shift tcm_bank: 40 chains, 69892 flops, lengths 213 to 2002, 4 simulator jobs, 643 s
+
+Chains 2 and 3 are as long as chain 1, and chain 6 as chain 5. In every slice,
+chains 0 to 6 hold 2,002 flops and chain 7 holds 2,001.
 
 On the slices' endpoints, flat timing at FF reads up to 21.8 ps short, where
 the first pass read 1.0 ps: the ECO put a buffer in front of each pair of
