@@ -25,33 +25,121 @@ The SRAM macros are the kit's ``fakeregfile_128x64``, ``fakeram_256x128`` and
 ``fakeram7_256x256``. Their Liberty views are typical only, so the Liberty of both
 levels is an estimate for every arc that passes through a macro.
 
+The slice views in use are those of the routed slice of
+``runs/012_slice_route_signoff.rst``. Of the top's views, the routed top of
+``runs/014_bank_route_signoff.rst`` has given the GDS, netlist and SPEF. No run has
+built the top's LEF and Liberty yet. Two points need care when they are:
+
+* ``flow/views.tcl`` leaves the M6 obstruction out of every abstract it writes,
+  which is right for the slice (see Slice abstract below) but not for the top,
+  whose signals use M6 across the spine. Until the views stage treats the levels
+  apart, the chip must take every layer up to M9 over the block as blocked, apart
+  from the M9 supply pins.
+* ``constraints/tcm_bank.func.sdc`` sets its port budgets through the sign-off
+  command's helper (``/opt/signoff/sdc.tcl``), which finds each clock's mean
+  arrival at the block's registers. A chip-level run without that file needs the
+  budgets written as fixed delays.
+
 Pins
 ----
 
+The block is 500.364 x 431.190 um (``runs/011_bank_cts_trial.rst``). Its signal
+pins are 0.288 um long and stand on the tracks of their layer, placed by
+``flow/floorplan_top.py`` from ``flow/tcm_bank.toml`` (section ``[pins]``). Pins
+on M7 keep two tracks clear of the columns under the M9 supply straps, and pins on
+M6 two tracks clear of the spine's M6 straps, so a group has small gaps where a
+strap passes. Spans are those of the routed top of ``runs/014``, measured from the
+die's south-west corner. The block's LEF is the reference for exact positions.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 10 44 8 18 20
 
    * - Edge
-     - Pins
-     - Layer
+     - Pins, in order from west or south
+     - Count
+     - Layer, pitch
+     - Span (um)
    * - South
-     - ``tap0_`` and ``tap2_`` over slice 0, ``tap1_`` and ``tap3_`` over slice 1
-     - M7
+     - ``tap0_`` then ``tap2_``, over slice 0
+     - 542
+     - M7, two tracks
+     - x 8.2 to 91.4
+   * - South
+     - ``tap1_`` then ``tap3_``, over slice 1
+     - 542
+     - M7, two tracks
+     - x 260.0 to 346.0
    * - West
-     - ``through_in[639:0]``, ``fabric_clk``, ``fabric_rst_n``, in the spine band
-     - M6
+     - ``fabric_clk``, ``fabric_rst_n``, ``through_in[0]`` to ``through_in[639]``
+     - 642
+     - M6, one track
+     - y 189.1 to 243.5
    * - East
-     - ``through_out[639:0]``, in the spine band
-     - M6
+     - ``through_out[0]`` to ``through_out[639]``
+     - 640
+     - M6, one track
+     - y 191.0 to 240.2
    * - North
-     - ``axi_``, ``irq``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``,
-       ``second_tick``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, over
-       the north slices and centred on the die
-     - M7
+     - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, ``second_tick``,
+       ``test_mode``, ``scan_en``, the AXI write address, write data, write
+       response, read address and read data ports, ``irq``, ``scan_in[39:0]``,
+       ``scan_out[39:0]``
+     - 208
+     - M7, two tracks
+     - x 218.4 to 281.2
 
-M8 and M9 carry the top's power grid (``VDD``, ``VSS``), and the chip connects to
-it on M9. Pins on M7 keep out of the columns under the M9 straps.
+Within each tap group the order is ``tapN_channel``, ``tapN_data``, ``tapN_sof``,
+``tapN_sof_lane`` and ``tapN_valid``, and every bus runs from bit 0 upward. The tap
+pins of a column lie west of its slices' own tap pins, so each tap bus climbs over
+the south slice on M7 to its first register stage in the spine. The buses of the
+north slices (``tap2_``, ``tap3_``) then cross the spine to their second stage at
+its north edge.
+
+The chip connects to the block's supply on M9 only (see Supply pins and IR drop).
+
+Slice abstract
+--------------
+
+Every slice is placed from one abstract, ``tcm_slice.lef``, written by
+``flow/views.tcl``. The north slices are mirrored about the x axis (MX), so every
+slice has its pin edge on the spine. The slices of a row are 10.26 um apart
+(``runs/004_bank_place.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Abstract
+   * - Size
+     - 242.892 x 163.350 um, which is the 238.572 x 159.03 um core of
+       ``runs/010_slice_routability.rst`` with 2.16 um on each side
+   * - Signal pins
+     - M5, on the spine edge (north in the slice's own coordinates), 0.288 um
+       long, on every fourth M5 track and two tracks clear of the M5 straps, groups
+       2 um apart (``flow/tcm_slice.toml``, section ``[pins]``)
+   * - Pin order, west to east
+     - ``scan_in[7:0]``, ``scan_en``, ``test_mode``, ``core_rst_n``, ``host_``,
+       ``alarm_``, then ``tap_`` in the middle, then ``core_clk``, ``snap_``,
+       ``scan_out[7:0]``
+   * - Supply pins
+     - ``VDD`` and ``VSS`` on M6: horizontal straps 0.288 um wide across the whole
+       width, one pair every 5.4 um with 0.096 um between its two straps
+       (``flow/tcm_slice.toml``, section ``[pdn]``)
+   * - Obstructions
+     - M1 to M5 over the whole block. M6 carries only the supply pins, and nothing
+       is drawn above M6.
+
+M6 is left open in the abstract on purpose. The global router closes the layer
+above any block that obstructs the layer below it, so an M6 obstruction would close
+M7 over the slices, where the top routes its taps and north-edge signals
+(``runs/007_bank_groute.rst``). The top closes M6 over each slice itself in
+``flow/pdn_top.tcl``, once its via stacks are in. Any other user of the abstract
+must do the same, because M6 over a slice carries its supply straps every 5.4 um.
+
+Over a slice the top routes only on M7. Its M9 straps reach the slice's M6 pins
+through via stacks where they cross, and its M8 straps run between those pins.
 
 Clocks
 ------
