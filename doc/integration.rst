@@ -163,6 +163,40 @@ Clocks
 
 In scan shift all three clocks run at 100 MHz from the tester.
 
+``core_clk`` and ``cfg_clk`` enter 2.2 um apart at the west end of the north pin
+group (``runs/014``), and ``fabric_clk`` at the south end of the west group. The port budgets
+below are counted from the edge as it arrives, on average, at the block's
+registers, with a minimum delay of 0 outside on every port. The chip therefore
+balances each clock pin against the block's own insertion delay. After the ECO
+round of ``runs/014``, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Clock
+     - Sinks
+     - Insertion at SS (ps)
+   * - ``core_clk``
+     - The top's registers
+     - 560.2 to 697.7, mean 588.4
+   * - ``core_clk``
+     - Snapshot SRAMs and the slices' clock pins
+     - 338.7 to 508.0
+   * - ``core_clk``
+     - Registers inside a slice, from its clock pin (``runs/012``)
+     - 335.0 to 463.9, mean 363.1
+   * - ``cfg_clk``
+     - Registers
+     - 630.3 to 638.7
+   * - ``fabric_clk``
+     - Through-bus registers
+     - 460.7 to 590.5
+
+Sign-off holds the registers at each port within 50 ps of their clock's mean
+arrival. The top misses that on ``fabric_clk`` (63.1 ps, 2 of 1,282 registers,
+``runs/014``) and the slice on ``core_clk`` (63.6 ps, ``runs/012``). Both are open.
+
 Resets
 ------
 
@@ -219,14 +253,76 @@ the first synchronizer stage.
 
 In scan shift every port has 30% of the 10 ns period outside.
 
-Power and IR drop
------------------
+Supply pins and IR drop
+-----------------------
 
-The block's static IR drop is limited to 3% per rail, split into 2.25% in the top and
-0.75% in each slice. The top's IR analysis feeds ``VDD`` and ``VSS`` at points on M9
-placed at a 50 um pitch per rail over the whole block, as a model of the chip's
-bumps above it. If the chip's bumps over this block are sparser than that, the top's
-share has to be checked again with their real positions.
+The block's supply pins are the top's M9 straps. ``VDD`` and ``VSS`` alternate,
+1.6 um wide, each net every 21.6 um from 5.0 um inside the core's west edge, and
+they run the height of the core (``flow/tcm_bank.toml``, section ``[pdn]``, and
+``flow/pdn_top.tcl``). That gives 23 straps of each net (``runs/014``). Below
+them M8 straps run east to west between the slices' M6 pins, and the spine's M6
+straps continue the slices' pattern.
+
+The static IR drop of 3% per rail is shared between the levels, because a slice's
+drop adds to the top's at the slice's M6 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 30 22
+
+   * - Level
+     - Fed at
+     - Share
+     - Sign-off drop, VDD / VSS
+     - Run
+   * - ``tcm_bank``
+     - its M9 straps
+     - 2.25%
+     - 0.883% / 0.890%
+     - ``runs/014``, after the ECO
+   * - ``tcm_slice``
+     - its M6 straps
+     - 0.75%
+     - 0.675% / 0.670%
+     - ``runs/012``
+   * - Both, added
+     -
+     - 3%
+     - 1.558% / 1.560%
+     -
+
+Both analyses run at the power of the testbench's sustained workload (54.97 mW a
+slice in ``runs/012``, 267.91 mW for the block with its four slices in
+``runs/014``). Each takes every pin shape of its level as an ideal supply along its
+whole length, so no bump pattern is modelled. The sum overstates the drop a little,
+since the worst points of the two levels lie in different places. The top's figure holds only if the
+chip keeps every M9 strap at the supply voltage over its length. If the chip feeds
+the straps from bumps or through a grid with drop of its own, the top's share must
+be checked again with those feed points.
+
+Start-up and reset order
+------------------------
+
+The three resets need no order between them. From power-up, with every clock
+running, the host can proceed as follows:
+
+1. Hold every reset low for at least its minimum length (see Resets).
+2. Release them in any order. The ``cfg_clk`` registers answer from the second
+   ``cfg_clk`` edge after release.
+3. Poll STATUS.core_ready. It reads 1 once the core logic is out of reset and
+   every slice and the snapshot engine have walked their 256 addresses. Until
+   then a slice window or snapshot access ends with SLVERR and tap words are
+   dropped. A ``second_tick`` during the walk is ignored and raises IRQ cause 13.
+4. Write the expected signatures and configuration of every monitored channel,
+   and IRQ_MASK. Each channel starts at its next frame start, and its BIP-8 is
+   compared from its third frame.
+
+After a core reset alone the host repeats step 4 for the slice windows, since the
+reset clears them, while IRQ_MASK keeps its value. After a ``cfg_clk`` reset alone
+only IRQ_MASK has to be written again, and monitoring carries on. The testbench
+applies each reset at its minimum length alone and together, in mid-traffic and
+against an access in every cycle of a transfer (bench runs ``reset_alone`` and
+``reset_min``). The exact effect of each reset is given in :doc:`interface`.
 
 Slice port budgets
 ------------------
