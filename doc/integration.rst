@@ -329,12 +329,11 @@ Slice port budgets
 
 Every slice port is on ``core_clk``, and the top registers every signal that enters
 or leaves a slice. The slice's signal pins are on M5 along its spine edge, with
-``tap_`` in the middle over the context register files, ``scan_in``, ``scan_en``,
-``test_mode``, ``core_rst_n``, ``host_`` and ``alarm_`` to the west, and
-``core_clk``, ``snap_`` and ``scan_out`` to the east (in the slice's own
-coordinates). The budgets below are those of ``constraints/tcm_slice.func.sdc``,
-against the mean clock arrival. Hold is checked with no credit for the wire (a
-minimum delay of 0).
+``tap_`` in the middle, ``scan_in``, ``scan_en``, ``test_mode``, ``core_rst_n``,
+``host_`` and ``alarm_`` to the west, and ``core_clk``, ``snap_`` and ``scan_out``
+to the east (in the slice's own coordinates). The budgets below are those of
+``constraints/tcm_slice.func.sdc``, against the mean clock arrival. Hold is checked
+with no credit for the wire (a minimum delay of 0).
 
 .. list-table::
    :header-rows: 1
@@ -363,35 +362,87 @@ every slice port has 30% of the 10 ns period outside.
 Scan
 ----
 
-The block has 40 scan chains, stitched per level after the clock tree. ``scan_en`` shifts
-every chain, and ``test_mode`` opens every clock gate and lets the reset pins reach
-the registers directly.
+The block has 40 scan chains, stitched per level after the clock tree by
+``flow/stitch.py``. ``scan_en`` shifts every chain. ``test_mode`` opens every clock
+gate and lets the reset pins reach the registers directly, past the synchronizers
+and the slices' reset registers. ``scan_en`` alone also opens the clock gates. Both
+must be held low in functional mode. In scan shift both are high and all three
+clocks run at 100 MHz from one tester source, in phase.
+
+Stitching keeps each chain in one clock domain, so no chain has a lockup latch. The
+top's 5,832 own flops (``runs/014``) are shared out over its eight chains in
+proportion to each domain's flops (213 on ``cfg_clk``, 3,697 on ``core_clk`` and
+1,922 on ``fabric_clk``, ``runs/008_scan_shift.rst``), and each slice's 16,015
+flops (``runs/012``) over its own eight. The lengths below are from the scan shift
+simulation of the top after its ECO round, in which all 40 chains passed
+(``runs/014``).
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 26 16 16 20
 
    * - Block chains
      - Logic
+     - Clock
+     - Flops
      - Slice pins
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - 0
      - ``tcm_bank`` own logic
+     - ``cfg_clk``
+     - 213
      -
-   * - ``scan_in[15:8]``, ``scan_out[15:8]``
+   * - 1 to 3
+     - ``tcm_bank`` own logic
+     - ``core_clk``
+     - 925 each
+     -
+   * - 4
+     - ``tcm_bank`` own logic
+     - ``core_clk``
+     - 922
+     -
+   * - 5 and 6
+     - ``tcm_bank`` own logic
+     - ``fabric_clk``
+     - 641 each
+     -
+   * - 7
+     - ``tcm_bank`` own logic
+     - ``fabric_clk``
+     - 640
+     -
+   * - 8 to 15
      - Slice 0 (south-west)
+     - ``core_clk``
+     - 2,002, and 2,001 on 15
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-   * - ``scan_in[23:16]``, ``scan_out[23:16]``
+   * - 16 to 23
      - Slice 1 (south-east)
+     - ``core_clk``
+     - 2,002, and 2,001 on 23
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-   * - ``scan_in[31:24]``, ``scan_out[31:24]``
+   * - 24 to 31
      - Slice 2 (north-west)
+     - ``core_clk``
+     - 2,002, and 2,001 on 31
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-   * - ``scan_in[39:32]``, ``scan_out[39:32]``
+   * - 32 to 39
      - Slice 3 (north-east)
+     - ``core_clk``
+     - 2,002, and 2,001 on 39
      - ``scan_in[7:0]``, ``scan_out[7:0]``
 
-Block chain 8 + 8s + i is chain i of slice s. A chain stays in one clock domain or
-crosses through a lockup latch. The chain lengths are recorded in ``runs/`` with the
-scan insertion.
+Block chain 8 + 8s + i is chain i of slice s, and it enters and leaves the block on
+``scan_in[8 + 8s + i]`` and ``scan_out[8 + 8s + i]``. The longest chain has 2,002
+flops, so a full load or unload takes 2,002 shift cycles, or 20.02 us at 100 MHz.
+The scan flops in use (``SDFH``) have only an inverted output, so a chain of odd
+length delivers the complement of what was shifted in. Block chains 0 to 3, 5, 6, 15,
+23, 31 and 39 invert, and the others do not.
+
+While ``scan_en`` is high every register output of the block carries shift data,
+``through_out`` and the AXI outputs among them, so the neighbouring blocks must
+ignore them in test. The chains have been checked by a zero-delay shift
+simulation only (``scripts/scan_shift.py``). No capture patterns exist yet.
 
 Through bus
 -----------
@@ -403,3 +454,34 @@ edge k appears on ``through_out`` after edge k+2, so the bus takes three
 register directly, so the framer and the fabric each see a register-to-register
 path with 550 ps outside the block. The bus is otherwise not touched, and it reads
 all zeros while ``fabric_rst_n`` holds it in reset.
+
+Blocks on each side
+~~~~~~~~~~~~~~~~~~~
+
+To the framer on the west and the fabric on the east the bus is a plain
+register-to-register path on ``fabric_clk``. It has no valid bit, handshake or
+back-pressure. Every bit is carried in every cycle, and whatever framing the two
+blocks use travels inside the 640 bits. The bus never meets ``core_clk`` or
+``cfg_clk`` logic, and core and ``cfg_clk`` resets leave it alone (bench run
+``through``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Side
+     - What the bus expects
+   * - Framer (west)
+     - ``through_in[k]`` is launched from a register on ``fabric_clk`` and is
+       stable at the block's west pins no later than 550 ps after the edge as it
+       reaches the block's registers. It may change right after that edge, since
+       the minimum delay outside is 0.
+   * - Fabric (east)
+     - ``through_out[k]`` comes straight from a register, and the fabric captures
+       it on the next ``fabric_clk`` edge, with 550 ps of that cycle for its wire
+       and setup. The latency from ``through_in`` is exactly three cycles.
+   * - Both
+     - One ``fabric_clk``, balanced at the two neighbours against the block's
+       insertion (see Clocks). Pins on M6 with bit 0 at the south, one per track,
+       and ``through_out[k]`` about 2.4 um south of ``through_in[k]`` (see Pins),
+       so a neighbour that abuts on M6 lines up within a few tracks.
