@@ -568,7 +568,8 @@ Layers
    * - ``tcm_slice``
      - M1 to M5
      - M1 and M2 rails, M5 and M6 straps, supply pins on M6. Signal pins are on M5
-       along the spine edge. The abstract blocks M1 to M6.
+       along the spine edge. The abstract blocks M1 to M5, and the top closes M6
+       over the slice itself.
    * - ``tcm_bank``, spine
      - M2 to M7
      - Grid on M8 and M9
@@ -590,7 +591,8 @@ of the two levels add, so the limit is split into 0.75% inside a slice and 2.25%
 from the block's feed points to the slice pins. The top gets the larger share
 because it carries the whole block's current from the feed points down through M9
 and M8, while a slice spreads only its own current over short M5 and M6 straps. The
-feed points model the chip's bumps, as stated in :doc:`integration`.
+feed points are the top's M9 straps, each taken as an ideal supply along its length,
+and :doc:`integration` says what that asks of the chip.
 
 For the IR analysis each ``fakeregfile_128x64`` counts at 3 mW and every other SRAM
 at 1 mW. That is 2 x 3 + 6 x 1 = 12 mW of macro power per slice, 4 mW for the
