@@ -13,14 +13,33 @@ export TECH_DIR := $(CURDIR)/build/tech
 export BUILD_DIR := $(CURDIR)/build/$(LEVEL)
 
 STAMP = $(PYTHON) flow/stamp.py $(BUILD_DIR)/stamps
-OPENROAD_RUN = $(OPENROAD) -no_splash -no_init -exit -threads $(NUM_THREADS)
-OPENROAD_PYTHON = $(OPENROAD) -python -no_splash -no_init -exit -threads $(NUM_THREADS)
+# The thread count reaches OpenROAD through the environment (flow/common.tcl),
+# so that it is not part of a stage's command and a different count reruns nothing
+OPENROAD_RUN = $(OPENROAD) -no_splash -no_init -exit
+OPENROAD_PYTHON = $(OPENROAD) -python -no_splash -no_init -exit
 
+# Every stage reads the whole settings file, but is run again only when the
+# sections that it reads change: settings/STAGE.tcl holds just those.
 SETTINGS = $(BUILD_DIR)/settings.tcl
+STAGE_SECTIONS_floorplan = design floorplan macros pdn pins regions place scan
+STAGE_SECTIONS_pdn = design macros pdn place scan
+STAGE_SECTIONS_scan = design place scan
+STAGE_SECTIONS_place = design place scan
+STAGE_SECTIONS_cts = design place scan cts macros
+STAGE_SECTIONS_groute = design place scan route
+STAGE_SECTIONS_route = design place scan route
+STAGE_SECTIONS_eco = design place scan route eco
+STAGE_SECTIONS_final = design place scan
+STAGE_SECTIONS_report = design place scan
+STAGE_SECTIONS_views = design place scan
+STAGES = floorplan pdn scan place cts groute route eco final report views
+stage_settings = $(BUILD_DIR)/settings/$(1).tcl
 RTL = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.rtl_files)
 SDC_FUNC = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.sdc_func)
 SDC_SHIFT = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.sdc_shift)
-TECH = $(TECH_DIR)/tech.json $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
+TECH_KIT = $(TECH_DIR)/tech.json $(TECH_DIR)/tech.tcl
+TECH_TIMING = $(TECH_DIR)/rc.tcl $(TECH_DIR)/margins.tcl $(TECH_DIR)/margins.json
+TECH = $(TECH_KIT) $(TECH_TIMING)
 
 # The top is built on its partition's views, which the partition's own
 # build writes first, and has floorplan and grid scripts of its own.
@@ -37,7 +56,9 @@ FLOORPLAN_PY = flow/floorplan.py
 PDN_TCL = flow/pdn.tcl
 CTS_TCL = flow/cts.tcl
 endif
-COMMON = flow/common.tcl $(SETTINGS) $(TECH) $(PARTITION_VIEWS)
+# inputs of every OpenROAD stage; floorplan, grid and scan use no estimates or margins
+COMMON_KIT = flow/common.tcl $(TECH_KIT) $(PARTITION_VIEWS)
+COMMON = $(COMMON_KIT) $(TECH_TIMING)
 
 # the stage whose database a partition's views are written from
 VIEWS_STAGE ?= place
@@ -49,22 +70,23 @@ all: report check
 # technology set-up, common to every level
 tech:
 	@$(STAMP)/tech --in flow/tech.py $(FLOW_HOME)/platforms/asap7/config.mk \
-	  $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	  --out $(TECH) -- $(PYTHON) flow/tech.py --out $(TECH_DIR)
 
 # synthesis reads only its own sections, so that floorplan changes leave it alone
 settings:
 	@$(PYTHON) flow/settings.py $(LEVEL) tcl $(SETTINGS)
 	@$(PYTHON) flow/settings.py $(LEVEL) tcl $(BUILD_DIR)/settings_synth.tcl design synth
+	@$(foreach stage,$(STAGES),$(PYTHON) flow/settings.py $(LEVEL) tcl $(call stage_settings,$(stage)) $(STAGE_SECTIONS_$(stage)) && ) true
 
 synth: tech settings $(if $(PARTITION),partition-views)
-	@$(STAMP)/synth --in flow/synth.tcl flow/abc_delay.script $(BUILD_DIR)/settings_synth.tcl $(TECH) $(RTL) \
+	@$(STAMP)/synth --in flow/synth.tcl flow/abc_delay.script $(BUILD_DIR)/settings_synth.tcl $(TECH_KIT) $(RTL) \
 	  $(PARTITION_VIEWS) \
 	  --out $(BUILD_DIR)/synth.v $(BUILD_DIR)/synth_bus.v --log $(BUILD_DIR)/logs/synth.log \
 	  -- $(YOSYS) -q -c flow/synth.tcl
 
 floorplan: synth
-	@$(STAMP)/floorplan --in flow/floorplan.tcl $(FLOORPLAN_PY) flow/finish_floorplan.tcl $(COMMON) \
+	@$(STAMP)/floorplan --in flow/floorplan.tcl $(FLOORPLAN_PY) flow/finish_floorplan.tcl $(COMMON_KIT) $(call stage_settings,floorplan) \
 	  $(SDC_FUNC) $(BUILD_DIR)/synth.v \
 	  --out $(BUILD_DIR)/floorplan.odb --log $(BUILD_DIR)/logs/floorplan.log \
 	  -- sh -c '$(OPENROAD_RUN) flow/floorplan.tcl && \
@@ -72,17 +94,17 @@ floorplan: synth
 	    $(OPENROAD_RUN) flow/finish_floorplan.tcl'
 
 pdn: floorplan
-	@$(STAMP)/pdn --in $(PDN_TCL) $(COMMON) $(BUILD_DIR)/floorplan.odb \
+	@$(STAMP)/pdn --in $(PDN_TCL) $(COMMON_KIT) $(call stage_settings,pdn) $(BUILD_DIR)/floorplan.odb \
 	  --out $(BUILD_DIR)/pdn.odb --log $(BUILD_DIR)/logs/pdn.log \
 	  -- $(OPENROAD_RUN) $(PDN_TCL)
 
 scan: pdn
-	@$(STAMP)/scan --in flow/scan.py $(COMMON) $(BUILD_DIR)/pdn.odb \
+	@$(STAMP)/scan --in flow/scan.py $(COMMON_KIT) $(call stage_settings,scan) $(BUILD_DIR)/pdn.odb \
 	  --out $(BUILD_DIR)/scan.odb --log $(BUILD_DIR)/logs/scan.log \
 	  -- $(OPENROAD_PYTHON) flow/scan.py
 
 place: scan
-	@$(STAMP)/place --in flow/place.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/scan.odb \
+	@$(STAMP)/place --in flow/place.tcl $(COMMON) $(call stage_settings,place) $(SDC_FUNC) $(BUILD_DIR)/scan.odb \
 	  --out $(BUILD_DIR)/place.odb --log $(BUILD_DIR)/logs/place.log \
 	  -- $(OPENROAD_RUN) flow/place.tcl
 
@@ -91,50 +113,49 @@ LAYOUT_REPORT = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -gui flow/report_layou
 
 # Scan chains are stitched between the tree and its repair, leaf by leaf
 cts: place
-	@$(STAMP)/cts --in $(CTS_TCL) flow/stitch.py $(SCAN_REPAIR) flow/cts_repair.tcl flow/report_layout.tcl $(COMMON) \
+	@$(STAMP)/cts --in $(CTS_TCL) flow/stitch.py $(SCAN_REPAIR) flow/cts_repair.tcl flow/report_layout.tcl $(COMMON) $(call stage_settings,cts) \
 	  $(SDC_FUNC) $(BUILD_DIR)/place.odb \
 	  --out $(BUILD_DIR)/cts.odb $(BUILD_DIR)/reports/$(LEVEL)_cts.png --log $(BUILD_DIR)/logs/cts.log \
 	  -- sh -c '$(OPENROAD_RUN) $(CTS_TCL) && $(OPENROAD_PYTHON) flow/stitch.py && \
 	    $(if $(SCAN_REPAIR),$(OPENROAD_RUN) $(SCAN_REPAIR) && )$(OPENROAD_RUN) flow/cts_repair.tcl && STAGE=cts $(LAYOUT_REPORT)'
 
 groute: cts
-	@$(STAMP)/groute --in flow/groute.tcl flow/report_layout.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/cts.odb \
+	@$(STAMP)/groute --in flow/groute.tcl flow/report_layout.tcl $(COMMON) $(call stage_settings,groute) $(SDC_FUNC) $(BUILD_DIR)/cts.odb \
 	  --out $(BUILD_DIR)/groute.odb $(BUILD_DIR)/reports/$(LEVEL)_groute.png \
 	  $(BUILD_DIR)/reports/$(LEVEL)_groute_congestion.png --log $(BUILD_DIR)/logs/groute.log \
 	  -- sh -c 'QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -gui flow/groute.tcl && STAGE=groute $(LAYOUT_REPORT)'
 
 route: groute
-	@$(STAMP)/route --in flow/route.tcl flow/report_layout.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/groute.odb \
+	@$(STAMP)/route --in flow/route.tcl flow/report_layout.tcl $(COMMON) $(call stage_settings,route) $(SDC_FUNC) $(BUILD_DIR)/groute.odb \
 	  --out $(BUILD_DIR)/route.odb $(BUILD_DIR)/reports/$(LEVEL)_route.png --log $(BUILD_DIR)/logs/route.log \
 	  -- sh -c '$(OPENROAD_RUN) flow/route.tcl && STAGE=route $(LAYOUT_REPORT)'
 
-# Repair on extracted parasitics, with margins for the sign-off derate, and
-# detailed routing again from the new guides. The top's final database comes
-# from it; the slice's from its route, since the stage's detailed routing
-# did not converge there (runs/013_bank_clock_tree.rst, runs/014_bank_route_signoff.rst).
-ECO_LEVELS = tcm_bank
+# Repair on the routed database's extraction, then detailed routing of the
+# changed nets only. The extraction runs in a session of its own, since it
+# rewrites the wires that it measures.
+ECO_LEVELS = tcm_slice tcm_bank
 FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
 
 eco: route
-	@$(STAMP)/eco --in flow/eco.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/route.odb \
+	@$(STAMP)/eco --in flow/extract.tcl flow/eco.tcl $(COMMON) $(call stage_settings,eco) $(SDC_FUNC) $(BUILD_DIR)/route.odb \
 	  --out $(BUILD_DIR)/eco.odb --log $(BUILD_DIR)/logs/eco.log \
-	  -- $(OPENROAD_RUN) flow/eco.tcl
+	  -- sh -c 'STAGE=route $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco.tcl'
 
 final: $(FINAL_FROM)
-	@$(STAMP)/final --in flow/finish.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/$(FINAL_FROM).odb \
+	@$(STAMP)/final --in flow/finish.tcl $(COMMON) $(call stage_settings,final) $(SDC_FUNC) $(BUILD_DIR)/$(FINAL_FROM).odb \
 	  --out $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef \
 	  --log $(BUILD_DIR)/logs/final.log \
 	  -- env FINAL_FROM=$(FINAL_FROM) $(OPENROAD_RUN) flow/finish.tcl
 
 # fake macros have no layout and stay empty cells in the stream
 gds: final
-	@$(STAMP)/gds --in flow/stream_gds.py $(TECH) $(BUILD_DIR)/final.def $(PARTITION_LAYOUT) \
+	@$(STAMP)/gds --in flow/stream_gds.py $(TECH_KIT) $(BUILD_DIR)/final.def $(PARTITION_LAYOUT) \
 	  --out $(BUILD_DIR)/final.gds --log $(BUILD_DIR)/logs/gds.log \
 	  -- $(PYTHON_EXE) flow/stream_gds.py $(TECH_DIR)/tech.json $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds \
 	  $(PARTITION_LAYOUT)
 
 report: place
-	@$(STAMP)/report --in flow/report.tcl flow/report_layout.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$(STAMP)/report --in flow/report.tcl flow/report_layout.tcl $(COMMON) $(call stage_settings,report) $(SDC_FUNC) $(SDC_SHIFT) \
 	  $(BUILD_DIR)/place.odb \
 	  --out $(BUILD_DIR)/reports/place_func.summary.txt $(BUILD_DIR)/reports/place_shift.summary.txt \
 	  $(BUILD_DIR)/reports/place_layout.txt $(BUILD_DIR)/reports/$(LEVEL)_place.png \
@@ -146,7 +167,7 @@ report: place
 # Abstract and Liberty of a partition, each corner in a session of its own,
 # since with several corners loaded every view gets the slow clock-to-output
 views: $(VIEWS_STAGE)
-	@$(STAMP)/views --in flow/views.tcl $(COMMON) $(SDC_FUNC) $(BUILD_DIR)/$(VIEWS_STAGE).odb \
+	@$(STAMP)/views --in flow/views.tcl $(COMMON) $(call stage_settings,views) $(SDC_FUNC) $(BUILD_DIR)/$(VIEWS_STAGE).odb \
 	  --out $(VIEWS) --log $(BUILD_DIR)/logs/views.log \
 	  -- sh -c 'for corner in ss tt ff; do \
 	    CORNER=$$corner STAGE=$(VIEWS_STAGE) $(OPENROAD_RUN) flow/views.tcl || exit 1; done'

@@ -28,6 +28,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Nets of 40 loads and more carried most of the first routed slice's 429
+# pins over the 320 ps slew limit, so design repair splits them earlier
+set_max_fanout 32 [current_design]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -36,7 +36,7 @@ built the top's LEF and Liberty yet. Two points need care when they are:
   apart, the chip must take every layer up to M9 over the block as blocked, apart
   from the M9 supply pins.
 * ``constraints/tcm_bank.func.sdc`` sets its port budgets through the sign-off
-  command's helper (``/opt/signoff/sdc.tcl``), which finds each clock's mean
+  command's SDC procedures (``/opt/signoff/sdc.tcl``), which finds each clock's mean
   arrival at the block's registers. A chip-level run without that file needs the
   budgets written as fixed delays.
 

@@ -2,6 +2,7 @@
 set build $::env(BUILD_DIR)
 source $build/settings.tcl
 source $::env(TECH_DIR)/tech.tcl
+source $::env(TECH_DIR)/margins.tcl
 set top $cfg(design,top)
 set_thread_count $::env(NUM_THREADS)
 file mkdir $build/reports
@@ -52,6 +53,20 @@ proc set_estimates {} {
   set_routing_layers -signal $cfg(place,min_layer)-$cfg(place,max_layer) \
     -clock $cfg(place,clock_min_layer)-$cfg(place,max_layer)
   set_dont_use $tech(dont_use)
+}
+
+# The extraction rules leave every cut at 0 ohm. Each cut layer gets the
+# kit's resistance first, as sign-off's own extraction does.
+proc extract_routed {spef} {
+  global tech
+  foreach {layer ohms} $tech(via_ohms) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [list $tech(slow) $tech(fast)] {
+    read_spef -corner $corner $spef
+  }
 }
 
 # The flow leaves scan_en and test_mode free, so that the scan and test

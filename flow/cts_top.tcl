@@ -193,11 +193,17 @@ lassign [clear_of_macros $centre_x $centre_y] centre_x centre_y
 set trunk_net [clock_net_create "clknet_trunk_core_clk"]
 buffer_create "clkbuf_trunk_core_clk" $tech(clock_root_buffer) [dict get $roots core_clk] $trunk_net $centre_x $centre_y
 note [format "trunk centre buffer at %.1f %.1f um" [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+# Each arm gets a repeater halfway: from the centre straight to the column
+# buffers, 125 um on each side, the trunk reached them with 233 ps of slew
+# at the slow corner (runs/014_bank_route_signoff.rst).
 set index 0
 dict for {x iterms} $columns {
   lassign [lindex $column_points $index] bx by
+  set arm_net [clock_net_create "clknet_trunk_arm_core_clk_$index"]
+  lassign [clear_of_macros [expr {($centre_x + $bx) / 2}] [expr {($centre_y + $by) / 2}]] rx ry
+  buffer_create "clkbuf_trunk_arm_core_clk_$index" $tech(clock_root_buffer) $trunk_net $arm_net $rx $ry
   set column_net [clock_net_create "clknet_trunk_core_clk_$index"]
-  buffer_create "clkbuf_trunk_core_clk_$index" $tech(clock_root_buffer) $trunk_net $column_net $bx $by
+  buffer_create "clkbuf_trunk_core_clk_$index" $tech(clock_root_buffer) $arm_net $column_net $bx $by
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $column_net

@@ -1,5 +1,5 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then
-# route only what changed
+# Timing ECO on the routed database: repair on its extraction, then route
+# only the nets that changed
 source [file dirname [info script]]/common.tcl
 
 read_db $build/route.odb
@@ -8,23 +8,18 @@ set_estimates
 set ::clock_tree_built 1
 read_flow_sdc
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/eco_before.spef
+# The extraction comes from a session of its own (flow/extract.tcl), since
+# extract_parasitics rewrites the wires that it measures. Kept and routed
+# again around the changed nets, such wires gave the first slice ECO 1.8
+# million violations (runs/012_slice_route_signoff.rst).
 foreach corner [list $tech(slow) $tech(fast)] {
-  read_spef -corner $corner $build/eco_before.spef
+  read_spef -corner $corner $build/route.spef
 }
 report_stage_timing eco_before
 
-# Sign-off derates every path by 5% and limits slew to 320 ps. The first
-# routed slice met timing here and missed setup by 68 ps, hold by 14 ps and
-# the slew limit on 429 pins at sign-off, mostly on nets of 40 loads and
-# more. This OpenROAD ignores set_timing_derate once corners are defined,
-# so margins stand in for the derate. Setup gets 100 ps, 17 ps more than
-# the gap seen. Hold gets 15 ps, 1.6 ps more than the gap: at 25 ps,
-# 18,446 endpoints (mostly scan shift paths within one leaf, whose clock
-# paths are common and lose little to the derate) took hold repair past its
-# buffer limit (RSZ-0060).
-# A level's [eco] settings override these, which are the slice's.
+# The extraction above is sign-off's, derates included, so the margins
+# cover only what routing the changed nets again moves. A level's [eco]
+# settings override these defaults.
 proc eco_setting {name default} {
   global cfg
   if {[info exists cfg(eco,$name)]} {
@@ -32,10 +27,33 @@ proc eco_setting {name default} {
   }
   return $default
 }
-set setup_margin [eco_setting setup_margin 100]
-set hold_margin [eco_setting hold_margin 15]
-set_max_transition [eco_setting max_transition 200] [current_design]
+set setup_margin [eco_setting setup_margin 20]
+set hold_margin [eco_setting hold_margin 10]
+set_max_transition [eco_setting max_transition 280] [current_design]
 puts "eco: setup margin $setup_margin ps, hold margin $hold_margin ps"
+
+# Sign-off times one corner a session, and its port budgets count from the
+# register nearest that corner's mean arrival. With both corners loaded the
+# flow takes another register, and read the top's worst hold at the tap
+# inputs 24 ps better than sign-off on sign-off's own SPEF (runs/015). The
+# registers that capture from input ports get that much more hold
+# uncertainty here.
+set port_hold [eco_setting port_hold_uncertainty 0]
+if {$port_hold > 0} {
+  set capture_cells {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 1e6] {
+    dict set capture_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  set capture_clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $capture_cells [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend capture_clock_pins $pin
+    }
+  }
+  set_clock_uncertainty -hold $port_hold $capture_clock_pins
+  puts "eco: $port_hold ps of hold uncertainty at [llength $capture_clock_pins] registers that capture from input ports"
+}
 
 set block [ord::get_db_block]
 set before {}
@@ -54,6 +72,10 @@ global_route -start_incremental
 set clock_slew_limit [eco_setting clock_slew 45.0]
 set slow_pins {}
 foreach pin [all_registers -clock_pins] {
+  # a partition's clock pin stays on the balanced tree
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    continue
+  }
   if {[get_property $pin slew_max] > $clock_slew_limit} {
     dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
@@ -107,42 +129,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets that reach a new or resized cell get new guides. Detailed routing
-# then starts again from the guides of every net: with the wires of the
-# other nets kept, the first ECO route (1,762 changed cells, 3,233 nets)
-# reassigned tracks for every net over the kept wires and reached 1.8
-# million violations (runs/012_slice_route_signoff.rst).
+# Nets that reach a new or resized cell lose their wires and get new
+# guides. Every other net keeps its wires.
 set touched {}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [lsearch -exact $touched $net] < 0} {
-      lappend touched $net
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
-puts "eco: [llength $new_cells] new or resized cells, [llength $touched] nets with new guides"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr destroyed
   }
 }
-puts "eco: wires of $destroyed nets removed, routed again from their guides"
-
-# fill goes back before routing, because its decaps carry M1 shapes
-set fill_cells {}
-foreach cell $tech(fill_cells) {
-  foreach vt {L R SL} {
-    lappend fill_cells [regsub {_L$} $cell _$vt]
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+puts "eco: [llength $new_cells] new or resized cells, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 set_routing_layers -signal $cfg(route,bottom_layer)-$cfg(place,max_layer) \
   -clock $cfg(place,clock_min_layer)-$cfg(place,max_layer)
@@ -151,5 +155,20 @@ detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -v
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
+
+# Fill goes in after routing, without decaps, whose M1 shapes the router
+# has not seen: the rows are full again for the DRC deck.
+set fill_cells {}
+foreach cell $tech(fill_cells) {
+  if {![string match DECAP* $cell]} {
+    foreach vt {L R SL} {
+      lappend fill_cells [regsub {_L$} $cell _$vt]
+    }
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
 report_design_area
 write_db $build/eco.odb

@@ -36,13 +36,8 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/final.spef
-
 # each corner reads the SPEF itself, so that hold at the fast corner is exact
-foreach corner [list $tech(slow) $tech(fast)] {
-  read_spef -corner $corner $build/final.spef
-}
+extract_routed $build/final.spef
 report_stage_timing final
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end \
   > $build/reports/final_worst_paths.txt

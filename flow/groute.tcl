@@ -36,7 +36,7 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 estimate_parasitics -global_routing
 report_stage_timing groute_initial
 
-repair_design
+repair_design -slew_margin $cfg(route,slew_margin) -cap_margin $cfg(route,slew_margin)
 repair_timing -setup -setup_margin $tech(margin,grt,setup) -repair_tns 100
 repair_timing -hold -hold_margin $tech(margin,grt,hold) -setup_margin $tech(margin,grt,setup)
 

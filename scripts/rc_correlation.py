@@ -50,6 +50,9 @@ for number, line in enumerate(rc_file.read_text().splitlines(), start=1):
     if match:
         wire_rc[match.group(1)] = (float(match.group(2)), float(match.group(3)))
         continue
+    # cut resistances are the kit's, not estimates
+    if re.fullmatch(r"set_layer_rc -via \S+ -resistance \S+", line):
+        continue
     fail(f"{rc_file}:{number} not understood: {line}")
 if not estimate:
     fail(f"{rc_file} sets no layer RC")

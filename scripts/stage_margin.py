@@ -1,5 +1,5 @@
 # Setup WNS of the placement, clock tree and global route stages, less their margins, against sign-off.
-# usage: python3 scripts/stage_margin.py LEVEL SIGNOFF_DIR [--build build/LEVEL] [--tech build/tech/tech.json]
+# usage: python3 scripts/stage_margin.py LEVEL SIGNOFF_DIR [--build build/LEVEL] [--margins build/tech/margins.json]
 import argparse
 import json
 import re
@@ -10,7 +10,7 @@ parser = argparse.ArgumentParser(prog="stage_margin.py")
 parser.add_argument("level")
 parser.add_argument("signoff", help="folder of a whole sign-off run, build/signoff/NAME")
 parser.add_argument("--build")
-parser.add_argument("--tech", default="build/tech/tech.json")
+parser.add_argument("--margins", default="build/tech/margins.json")
 parser.add_argument("--bound", type=float, default=20.0, help="most a stage may read above sign-off, ps")
 arguments = parser.parse_args()
 build = Path(arguments.build or f"build/{arguments.level}")
@@ -31,7 +31,7 @@ def read(path):
 
 
 # stage margins of the technology set-up
-tech = read(Path(arguments.tech))
+tech = read(Path(arguments.margins))
 margins = json.loads(tech)["margins"] if tech else {}
 
 # Sign-off's setup slack per mode at the slow corner, from its report
@@ -85,7 +85,7 @@ print(f"{'stage':8s} {'mode':6s} {'WNS':>9s} {'margin':>7s} {'net':>9s} {'sign-o
 for stage, mode, wns, against in rows:
     margin_key = "grt" if stage == "groute" else stage
     if margin_key not in margins:
-        fail(f"no setup margin for {stage} in {arguments.tech}")
+        fail(f"no setup margin for {stage} in {arguments.margins}")
         continue
     margin = margins[margin_key]["setup"]
     if against == "worst":
