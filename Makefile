@@ -168,3 +168,4 @@ clean-level:
 
 clean:
 	rm -rf build/tech build/tcm_slice build/tcm_bank
+include flow/handoff.mk
