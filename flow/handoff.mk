@@ -14,7 +14,7 @@ STA_RUN = $(STA) -no_splash -exit -threads $(NUM_THREADS)
 # it stands.
 BUILD_FIRST ?= 1
 
-.PHONY: handoff handoff-build handoff-layout handoff-views handoff-spef handoff-sdc
+.PHONY: handoff handoff-build handoff-layout handoff-views handoff-spef handoff-sdc handoff-check
 
 ifeq ($(origin LEVEL),file)
 handoff:
@@ -75,3 +75,12 @@ handoff-sdc: handoff-build
 	  $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef \
 	  --out $(HANDOFF_SDC) --log $(BUILD_DIR)/logs/handoff_sdc.log \
 	  -- sh -c 'for mode in func shift; do MODE=$$mode $(OPENROAD_RUN) flow/handoff_sdc.tcl || exit 1; done'
+
+# Both levels' views read back as the chip and a block-level timing run
+# will read them; always run
+handoff-check:
+	$(PYTHON) scripts/read_gds.py $(TECH_DIR)/tech.json $(CURDIR)/build tcm_slice tcm_bank
+	$(OPENROAD_RUN) scripts/read_views.tcl
+	$(STA_RUN) scripts/read_views.tcl
+	for level in tcm_slice tcm_bank; do for mode in func shift; do \
+	  LEVEL=$$level MODE=$$mode $(STA_RUN) scripts/read_block.tcl || exit 1; done; done
