@@ -10,6 +10,8 @@ Views
 -----
 
 The Makefile builds every view from a clean checkout with the installed tools.
+``make handoff`` writes them for both levels from one build, and :doc:`handoff`
+describes each file.
 
 .. list-table::
    :header-rows: 1
@@ -17,9 +19,10 @@ The Makefile builds every view from a clean checkout with the installed tools.
    * - Level
      - Views
    * - ``tcm_slice``
-     - Abstract LEF, Liberty at each corner (SS, TT, FF), GDS, gate netlist
+     - Abstract LEF, Liberty at each corner (SS, TT, FF), GDS, gate netlist, SPEF,
+       SDC of each mode
    * - ``tcm_bank``
-     - GDS, LEF, Liberty at each corner, gate netlist, SPEF, SDC
+     - GDS, LEF, Liberty at each corner, gate netlist, SPEF, SDC of each mode
 
 The SRAM macros are the kit's ``fakeregfile_128x64``, ``fakeram_256x128`` and
 ``fakeram7_256x256``. Their Liberty views are typical only, so the Liberty of both

@@ -133,6 +133,10 @@ Open, each with its figure in the run records and in `signoff/pending`:
   sign-off derate falls on each side of every path between the top and a slice.
 - The trunk from the spine's centre to the column buffers still reaches them
   with a 233 ps slew at SS on M5 to M7; a repeater on each side would shorten it.
+- The top's Liberty gives `core_clk` a `max_clock_tree_path` of 288.6 ps at SS,
+  the latency to the slices' clock pins without their own tree, below its
+  minimum of 427.4 ps. The latency to use is 427.4 to 691.5 ps
+  (`doc/handoff.rst`, section Clocks in the models).
 
 ## Building
 
@@ -150,6 +154,8 @@ and Python 3.11. The ASAP7 platform is read where it lies in
 | `python3 scripts/four_state.py` | the four-state simulation after reset |
 | `make LEVEL=tcm_bank place` | the top level on the slice's views |
 | `make signoff` | every level to GDS, `signoff run` on each, and the own checks (hours) |
+| `make handoff` | both levels' hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) in `build/LEVEL/handoff/` from one build (`doc/handoff.rst`) |
+| `make handoff-check` | the hand-off views read back with KLayout, OpenROAD and `sta`, failing on a missing view or a read that warns |
 | `python3 model/tcm_model.py --selftest` | the reference model's own tests |
 | `python3 model/make_vectors.py` | regenerates `tb/vectors/` |
 
