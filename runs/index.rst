@@ -117,3 +117,12 @@ estimates.
      - 0
      - routing 1, then 0 after the ECO; sign-off DRC 827 markers of M7.W.2
      - 82.4% of the free spine, 33,393 logic cells after the ECO
+   * - ``015_handoff_views``
+     - both
+     - hand-off views from the final databases, read back
+     - +15.4 slice, -142.1 top (read-back, functional)
+     - -1,151.2 top
+     - -20.2 top at SS
+     - n/a
+     - n/a
+     - die 500.364 x 431.190 um
