@@ -52,10 +52,11 @@ Views
      - Each mode's SDC as the routed level resolves it, written by ``write_sdc``
        after the mode's SDC was read on the final database with propagated
        clocks and its SPEF. The port budgets of ``constraints/`` are set against
-       the mean clock arrival by a helper of the sign-off tool. The written file
-       needs no helper, since each budget names the clock pin of the register
-       nearest that mean (for example ``u_tap1.stage_spine_data[118]_reg/CLK``
-       for ``core_clk`` at the top). Times are in ps and loads in fF.
+       the mean clock arrival by procedures that the sign-off tool installs
+       (``/opt/signoff/sdc.tcl``). The written file reads without them, since
+       each budget names the clock pin of the register nearest that mean (for
+       example ``u_tap1.stage_spine_data[118]_reg/CLK`` for ``core_clk`` at the
+       top). Times are in ps and loads in fF.
 
 The slice's Liberty is the one that the top was timed with, except that its supply
 pins are declared as ``pg_pin`` in the hand-off copy.

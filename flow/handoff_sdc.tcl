@@ -12,8 +12,8 @@ foreach corner [list $tech(slow) $tech(fast)] {
 }
 
 # The port budgets are set against the register nearest the mean clock
-# arrival, which the sign-off tool's helper finds on the built tree. The
-# written SDC names that register's clock pin and needs no helper.
+# arrival, which the sign-off tool's SDC procedures find on the built tree.
+# The written SDC names that register's clock pin and reads without them.
 set ::clock_tree_built 1
 read_sdc $cfg(design,sdc_$mode)
 write_sdc -no_timestamp $handoff/${top}_$mode.sdc
