@@ -2,7 +2,7 @@ Hand-off views of both levels
 =============================
 
 The views were written by ``make handoff BUILD_FIRST=0 NUM_THREADS=4`` at commit
-``c42d5fe`` from the final databases that stand in ``012_slice_route_signoff``
+``ce1f852`` from the final databases that stand in ``012_slice_route_signoff``
 (the slice's route) and ``014_bank_route_signoff`` (the top after its ECO round).
 The top of that run was built on exactly the slice views handed off here (the
 abstract and the three models are the same bytes). ``BUILD_FIRST=0`` left the two
