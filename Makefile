@@ -189,3 +189,4 @@ clean-level:
 
 clean:
 	rm -rf build/tech build/tcm_slice build/tcm_bank
+include flow/handoff.mk
