@@ -8,3 +8,4 @@ tcm_bank
    interface
    design_review
    integration
+   flow

@@ -1,0 +1,315 @@
+Implementation flow
+===================
+
+The flow takes each level of the block from its RTL to a routed, streamed layout
+and its views. It is our own set of plain Tcl and Python scripts in ``flow/``,
+which run Yosys, OpenROAD and KLayout with one make target per stage. Each stage
+reads the database of the stage before it from ``build/LEVEL/`` and writes its own
+there, so any stage can be opened in the GUI, compared with another run or run
+again by itself. The slice (``LEVEL=tcm_slice``) is built first. The top
+(``LEVEL=tcm_bank``) is built on the slice's abstract and Liberty views and places
+the slice four times as a block.
+
+Two sets of inputs steer a build besides the RTL and the SDC. The settings of each
+level are in ``flow/tcm_slice.toml`` and ``flow/tcm_bank.toml``, arranged by
+stage. Everything taken from the kit (corners, cell lists, unit RC and stage
+margins) is written into ``build/tech/`` by ``flow/tech.py`` from the installed
+ASAP7 platform in ``$FLOW_HOME/platforms/asap7``.
+
+Running the flow
+----------------
+
+A stage is a make target, and asking for one runs every stage before it that is
+out of date. The level is the slice unless ``LEVEL`` says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command
+     - Result
+   * - ``make LEVEL=tcm_slice place``
+     - the slice through synthesis, floorplan, grid, scan flops and placement
+   * - ``make LEVEL=tcm_slice check``
+     - the placement reports, the floorplan check and the flow gate
+   * - ``make LEVEL=tcm_slice VIEWS_STAGE=final gds views``
+     - the slice routed and streamed, with its views written from the final
+       database
+   * - ``make LEVEL=tcm_bank VIEWS_STAGE=final gds``
+     - the top to GDS on the views of the routed slice, once the slice's GDS is
+       built
+   * - ``make -o partition-views LEVEL=tcm_bank groute``
+     - the top through global routing, with the slice's build left as it is
+   * - ``make signoff``
+     - every level to GDS, ``signoff run`` on each and the project's own checks
+   * - ``make LEVEL=tcm_bank clean-level``, ``make clean``
+     - removes ``build/tcm_bank/``, or both levels and ``build/tech/``
+
+Logs go to ``build/LEVEL/logs/STAGE.log``, and reports and pictures to
+``build/LEVEL/reports/``. From the clock tree on, every timing session writes its
+setup WNS at SS and its hold WNS at SS and FF, with TNS and the count of failing
+endpoints, to a file of its own (``reports/cts_timing.txt``,
+``reports/groute_timing.txt``, ``reports/final_timing.txt`` and others).
+
+Thread count
+~~~~~~~~~~~~
+
+OpenROAD runs on ``NUM_THREADS`` threads, 8 unless the command line gives another
+count. ``scripts/signoff.sh`` has the same default, and ``scripts/ci.sh`` also
+reads ``NUM_THREADS`` and falls back to 8. The count reaches OpenROAD through the
+environment (``set_thread_count`` in ``flow/common.tcl``) and is no part of any
+stage's command, so a different count never makes a stage run again. We have not
+checked whether OpenROAD writes the same database at every count. A build that is
+to be compared with a run record therefore keeps to 8, and the records give the
+count they used.
+
+Stages
+------
+
+The stages run in the order of the table. Files are in ``build/LEVEL/`` unless the
+table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 30 24 35
+
+   * - Stage
+     - Scripts
+     - Reads
+     - Writes
+   * - ``tech``
+     - ``flow/tech.py``
+     - the platform's Liberty, LEF and GDS, ``rcx_patterns.rules``,
+       ``setRC.tcl``
+     - ``build/tech/tech.json``, ``tech.tcl``, ``rc.tcl``, ``margins.tcl``,
+       ``margins.json``
+   * - ``settings``
+     - ``flow/settings.py``
+     - ``flow/LEVEL.toml``
+     - ``settings.tcl``, ``settings_synth.tcl``, ``settings/STAGE.tcl``
+   * - ``synth``
+     - ``flow/synth.tcl``, ``flow/abc_delay.script``
+     - RTL, the kit's Liberty at SS
+     - ``synth.v``, ``synth_bus.v``
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``, ``flow/floorplan.py``,
+       ``flow/finish_floorplan.tcl``
+     - ``synth.v``
+     - ``floorplan_outline.odb``, ``floorplan_macros.odb``, ``floorplan.odb``
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``floorplan.odb``
+     - ``pdn.odb``
+   * - ``scan``
+     - ``flow/scan.py``
+     - ``pdn.odb``
+     - ``scan.odb``
+   * - ``place``
+     - ``flow/place.tcl``
+     - ``scan.odb``
+     - ``place.odb``
+   * - ``cts``
+     - ``flow/cts.tcl``, ``flow/stitch.py``, ``flow/cts_repair.tcl``
+     - ``place.odb``
+     - ``cts_tree.odb``, ``stitch.odb``, ``cts.odb``
+   * - ``groute``
+     - ``flow/groute.tcl``
+     - ``cts.odb``
+     - ``groute.odb``, congestion report and map
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``groute.odb``
+     - ``route.odb``, ``reports/route_drc.rpt``
+   * - ``eco``
+     - ``flow/extract.tcl``, ``flow/eco.tcl``
+     - ``route.odb``
+     - ``route.spef``, ``eco.odb``
+   * - ``final``
+     - ``flow/finish.tcl``
+     - ``eco.odb``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+   * - ``gds``
+     - ``flow/stream_gds.py``
+     - ``final.def``, the kit's cell GDS
+     - ``final.gds``
+   * - ``views``
+     - ``flow/views.tcl``
+     - the database of ``VIEWS_STAGE`` (``place`` unless given)
+     - ``views/LEVEL.lef``, ``views/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - ``report``
+     - ``flow/report.tcl``, ``flow/report_layout.tcl``
+     - ``place.odb``, the SDC of both modes
+     - ``reports/place_func.*``, ``reports/place_shift.*``,
+       ``reports/place_layout.txt``
+   * - ``check``
+     - ``scripts/check_floorplan.py``, ``scripts/check_flow.py``
+     - ``place.odb``, the placement reports
+     - nothing (fails on a miss)
+
+Every OpenROAD stage also reads ``flow/common.tcl``, the level's settings and the
+kit files in ``build/tech/``, and from placement on the unit RC, the margins and
+the functional SDC. These sessions load the SS and FF corners and read the SDC with
+the case analysis on ``scan_en`` and ``test_mode`` taken off, so scan and test paths
+are timed and repaired together with the functional ones. Once the tree is built
+the SDC is read with it in place, because the port budgets count from the
+registers' mean clock arrival. Only the report stage times each mode with its own
+SDC, as sign-off reads it.
+
+Synthesis
+~~~~~~~~~
+
+Yosys reads the RTL through ``read_slang`` and synthesises it flat. Flops are
+mapped first, from the SS sequential library of the first Vt and only onto cells
+that have a scan twin. ABC then maps the logic for delay against
+``[synth] abc_delay_target`` (1,000 ps) over all three Vt groups. Every flop is
+named after the register bit it holds, so that equivalence checking can match
+registers by name. Two netlists come out. ``synth_bus.v`` keeps the RTL's bus
+ports, which sign-off simulates, and ``synth.v`` has every port bit split out, as
+the scan and pin scripts expect.
+
+Floorplan, grid and scan flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/floorplan.tcl`` reads the netlist, removes the synthesis buffers and draws
+the outline from ``[floorplan]``. ``flow/floorplan.py`` finds the macros and pins by
+master and name and places them from ``[macros]`` and ``[pins]``. Macros stand in
+mirrored pairs whose pin edges face a shared channel, and pins go on the tracks of
+their edge and layer.
+``flow/finish_floorplan.tcl`` cuts the rows a halo short of each macro, drops row
+pieces shorter than ``min_row_width``, adds taps and endcaps every 25 um and gives
+each tie input a tie cell of its own. The new ties are left unplaced for the global
+placer, because they land on their loads' pins and some of those are over macros.
+
+``flow/pdn.tcl`` draws the M1/M2 rails and the M5 and M6 straps from ``[pdn]``. The
+M6 straps are the slice's supply pins. ``flow/scan.py`` then swaps each
+``DFFHQN`` for the ``SDFH`` of the same drive and name, connects ``SE`` to the scan
+enable and ties every ``SI`` to one placeholder net (``scan_si_low``) until the
+chains are stitched. It stops if a flop without a scan twin is left.
+
+Placement
+~~~~~~~~~
+
+Ports are buffered, and global placement runs timing- and routability-driven at
+``[place] density``. Design repair and setup repair against the placement margin
+follow, then detailed placement. The top's placement regions are removed before
+``check_placement``, which otherwise stops on a range check.
+
+Clock tree
+~~~~~~~~~~
+
+The stage runs three scripts on one chain of databases. ``flow/cts.tcl`` builds the
+tree with leaves of at most ``[cts] cluster_size`` sinks within
+``cluster_diameter`` (12 sinks within 25 um) and clock wires at the unit RC of M5.
+The SRAMs' clock pins are taken off the clock net first, because the tree builder
+would give them a tree of their own, clocked well apart from their registers. Each
+SRAM then gets a leaf buffer beside its clock pin, copied from the leaf of the
+nearest register.
+
+``flow/stitch.py`` stitches the ``[scan]`` chains leaf by leaf of the built tree, so
+that most scan inputs are fed from a flop on the same leaf buffer. Stitched by
+location alone, 9,818 shift paths missed hold and hold repair ran out of buffers
+(``runs/006_slice_cts_groute.rst``). ``flow/cts_repair.tcl`` reads the SDC again with
+the tree in place, writes the insertion delays to ``reports/cts_clock.txt`` and
+repairs setup and hold against the clock-tree margins.
+
+Global and detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global router keeps ``[route] layer_adjustments`` of each layer's tracks (a
+quarter on M2 to M5) back for the detailed router and gives up after
+``congestion_iterations`` rounds. Overflow stops the stage once the congestion
+report and map are written. Otherwise the stage repairs on the global route's
+parasitics, design rules first with ``slew_margin`` (a percentage of each limit, as
+``repair_design`` takes it), then setup and hold against the global-route margins.
+
+The route stage places fill first, decaps included and in all three Vt groups, so
+that the detailed router sees the decaps' M1 shapes. Signals are routed from M2 up.
+The stage fails if a net is left unrouted.
+
+ECO
+~~~
+
+The ECO stage repairs the routed database on its own extraction, in two OpenROAD
+sessions. ``flow/extract.tcl`` extracts ``route.odb`` into ``route.spef`` and never
+writes the database back, because ``extract_parasitics`` rewrites the wires that it
+measures. In the earlier ECO trials on the slice the extraction ran in the repair's
+session, and the detailed router then counted about 1.8 million violations in its
+first pass (``runs/012_slice_route_signoff.rst``, ``runs/014_bank_route_signoff.rst``).
+
+``flow/eco.tcl`` reads ``route.odb`` with that SPEF and then:
+
+* gives the clock pins over ``[eco] clock_slew`` at SS a buffer of their own at
+  their centroid, leaving the clock pins of SRAMs and slices on the tree;
+* repairs design rules to ``max_transition``, then hold and setup against
+  ``hold_margin`` and ``setup_margin``;
+* legalises the new and resized cells with all other cells locked;
+* removes the wires of the nets that reach those cells and routes them again,
+  keeping every other wire;
+* places fill after routing, without decaps, whose M1 shapes the router has not
+  seen.
+
+The final stage of both levels reads ``eco.odb`` (``ECO_LEVELS`` in the Makefile).
+A level taken out of that list gets its final database from ``route.odb``.
+
+Final database, GDS and views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/finish.tcl`` renames the port bits to plain bus names (``tap_data[0]`` rather
+than ``tap_data\[0\]``) on a private copy of the database, since renaming them in
+place crashed the SPEF reader. It writes the database, DEF and netlist before the
+extraction, which drops the router's patches, and then extracts ``final.spef`` and
+reports timing on it.
+
+``flow/stream_gds.py`` streams the DEF with KLayout and puts the kit's cell layouts
+in place of the LEF views. It runs under ``$PYTHON_EXE`` from the environment, the
+Python that carries KLayout's module. The fake SRAMs ship no layout and stay empty
+cells. Any other empty cell stops the stage.
+
+``flow/views.tcl`` writes the Liberty of each corner in a session of its own,
+because with several corners loaded every view took the slow clock-to-output. It
+reads the functional SDC without its input driving cell, which would otherwise be
+counted into every arc, and the database's SPEF where there is one (placement
+estimates with ideal clocks otherwise). The abstract comes from the SS session
+without its M6 obstruction, for the reason given in :doc:`integration` (Slice
+abstract).
+
+The top level
+-------------
+
+The top is built by the same Makefile with ``LEVEL=tcm_bank``. Five things differ.
+
+* Its synthesis first asks for the slice's views (``partition-views``, which runs
+  ``make LEVEL=tcm_slice views``). They are written from the slice's
+  ``VIEWS_STAGE`` database, so ``make LEVEL=tcm_bank place`` works on views of the
+  placed slice and ``make signoff`` on those of the final one. Yosys reads the
+  slice as a black box from its SS Liberty, and every OpenROAD session reads its
+  LEF and the Liberty of each corner.
+* ``flow/floorplan_top.py`` takes the place of ``flow/floorplan.py`` and draws the
+  outline itself from the slice abstract. The die is two slices and the channel
+  wide, and two slices and the spine high. The spine is raised in whole rows until
+  the M6 supply pins of the mirrored north slices fall on the pattern of the south
+  ones. The script then places the slices, the snapshot SRAM pairs, the pins by
+  edge and the register regions of the through bus and the tap stages
+  (``[regions]``).
+* ``flow/pdn_top.tcl`` takes the place of ``flow/pdn.tcl``. The spine's M6 straps
+  continue the slices' M6 pins, and an M8/M9 mesh covers the die with the M9 straps
+  as the block's supply pins. The M9 straps land on the slices' M6 pins through via
+  stacks of at most ``[pdn] stack_columns`` cuts across, and M6 is closed over each
+  slice once the grid is in. At 12 cuts across, the stacks' M7 pads were 1.542 um
+  wide and gave 827 markers of M7.W.2 at sign-off. At 3 they are 0.516 um
+  (``runs/014_bank_route_signoff.rst``).
+* ``flow/cts_top.tcl`` takes the place of ``flow/cts.tcl``. The slices' clock pins
+  hang on an H over the spine, and the top's registers sit behind a delay chain
+  whose length is set after the tree, so that their mean arrival at SS equals the
+  slice pins' arrival plus the slice's insertion delay (334.1 ps in its SS view,
+  ``runs/013_bank_clock_tree.rst``). The snapshot SRAMs are fed from a tap of that
+  chain, ``[cts] sram_lead`` (100 ps) ahead of the registers, which gives their
+  write inputs the hold they need at FF.
+* ``flow/scan_repair.tcl`` runs between stitching and ``flow/cts_repair.tcl``. It
+  buffers the wires that stitching draws from the north-edge scan ports across the
+  spine, which unbuffered missed setup by up to 565 ps
+  (``runs/013_bank_clock_tree.rst``).
+
+The top's GDS stage also merges the slice's ``final.gds``. No rule of the top
+builds it, so the slice's ``gds`` must have run first, as it does in
+``make signoff``.
