@@ -313,3 +313,113 @@ The top is built by the same Makefile with ``LEVEL=tcm_bank``. Five things diffe
 The top's GDS stage also merges the slice's ``final.gds``. No rule of the top
 builds it, so the slice's ``gds`` must have run first, as it does in
 ``make signoff``.
+
+Settings
+--------
+
+Each level has one TOML file in ``flow/``, with lengths in um and times in ps. Its
+sections follow the stages, and a comment beside a value gives its reason and the
+run record behind it. The ``settings`` target writes the file out as Tcl
+(``set cfg(SECTION,KEY) VALUE``) in ``build/LEVEL/settings.tcl``, which every
+OpenROAD stage sources through ``flow/common.tcl``. The Python steps read the TOML
+directly through ``flow/settings.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Section
+     - Contents
+     - Stages that run again on a change
+   * - ``[design]``
+     - top module, RTL files, black boxes, partitions, SDC files, clocks
+     - every stage
+   * - ``[synth]``
+     - ABC delay target, registers kept apart (top)
+     - synthesis
+   * - ``[floorplan]``
+     - core size and margin (slice), channel and spine rules (top), utilisation
+       bounds
+     - floorplan
+   * - ``[macros]``
+     - macro groups or pairs, channels, halo, shortest row
+     - floorplan, grid, clock tree
+   * - ``[pins]``
+     - pin layers, pitch and order by edge
+     - floorplan
+   * - ``[regions]``
+     - register regions of the spine (top only)
+     - floorplan
+   * - ``[pdn]``
+     - strap widths, pitches and offsets, via stacks (top)
+     - floorplan, grid
+   * - ``[place]``
+     - density, signal and clock routing layers
+     - every stage from the floorplan on
+   * - ``[scan]``
+     - chain count, enable, stitching bands, port buffer
+     - every stage from the floorplan on
+   * - ``[cts]``
+     - clock wire layer, leaf size, SRAM lead (top)
+     - clock tree
+   * - ``[route]``
+     - track adjustments, bottom layer, rounds against overflow, slew margin
+     - global route, detailed route, ECO
+   * - ``[eco]``
+     - the ECO's margins and limits
+     - ECO
+
+``[place]`` and ``[scan]`` count for every stage from the floorplan on because
+``flow/common.tcl`` reads the routing layers and the scan enable in every session.
+A stage that is run again writes a new database, which in turn runs the stages
+after it.
+
+When a stage runs again
+-----------------------
+
+Every stage runs through ``flow/stamp.py``. It hashes the path and content of each
+input file together with the stage's command line and keeps the result in
+``build/LEVEL/stamps/STAGE``. The stage runs only when that key differs from the one
+of its last good run or when an output is missing. A failed stage leaves no stamp,
+so it runs again next time. Because the key rests on content and not on dates, an
+input that is written again unchanged leaves the stage alone, and a stage that runs
+again but writes the same bytes leaves the stages after it alone.
+``build/LEVEL/stamps/runtime.tsv`` keeps the last run time and peak memory of each
+stage.
+
+Three things keep the key to what a stage depends on:
+
+* Each stage hashes ``build/LEVEL/settings/STAGE.tcl``, which holds only the
+  sections listed for it in the table above (``STAGE_SECTIONS_stage`` in the
+  Makefile), although it sources the whole ``settings.tcl``. A change to the top's
+  ``[eco]`` section therefore runs the ECO and the stages after it, and nothing
+  before. Synthesis hashes ``settings_synth.tcl``, which holds ``[design]`` and
+  ``[synth]`` only.
+* The technology set-up is split into kit files (``tech.json``, ``tech.tcl``), unit
+  RC (``rc.tcl``) and margins (``margins.tcl``, ``margins.json``). Synthesis,
+  floorplan, grid, scan flops and GDS read only the kit files, so a new RC
+  calibration or margin runs the flow again from placement on.
+* The thread count is passed through the environment, as described above.
+
+Note that a script which starts to read another section must have that section
+added to its stage's list in the Makefile, or a change there will not run the stage
+again. The ``build/`` paths in the key are absolute, so a checkout in another
+directory builds every stage again.
+
+There are three ways to run one stage again:
+
+* Change one of its inputs and ask for it. After an edit of ``flow/groute.tcl``,
+  ``make LEVEL=tcm_slice NUM_THREADS=8 groute`` reports every stage before global
+  routing as up to date and runs global routing alone.
+* Delete its stamp (``rm build/tcm_slice/stamps/groute``) to run it on unchanged
+  inputs.
+* Hold an earlier stage with ``make -o``. ``make -o cts LEVEL=tcm_slice groute`` runs
+  global routing on the ``cts.odb`` that is there, and make looks neither at the
+  clock tree nor at any stage before it. ``make -o partition-views -o tech
+  LEVEL=tcm_bank ...`` works on the top with the slice and the technology set-up
+  held, as in ``runs/014_bank_route_signoff.rst``. The next make without ``-o`` runs
+  a held stage again if its inputs have changed since.
+
+The ``settings`` target is a prerequisite of synthesis, so with a stage held by
+``-o`` the settings files are not written again. After an edit of a level's TOML,
+run ``make LEVEL=... settings`` before a held build.
