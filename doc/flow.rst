@@ -423,3 +423,275 @@ There are three ways to run one stage again:
 The ``settings`` target is a prerequisite of synthesis, so with a stage held by
 ``-o`` the settings files are not written again. After an edit of a level's TOML,
 run ``make LEVEL=... settings`` before a held build.
+
+Technology set-up
+-----------------
+
+``flow/tech.py`` writes the technology set-up from the installed platform and stops
+if a file it needs is missing. It only selects cells and sets estimates and
+margins, so the kit's own decks and views apply unchanged. Its stamp hashes the
+script and the platform's ``config.mk``, ``rcx_patterns.rules`` and ``setRC.tcl``.
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 58
+
+   * - Corner
+     - Voltage
+     - Temperature
+     - Used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold in every timing session, synthesis, Liberty views
+   * - TT
+     - 0.70 V
+     - 25 C
+     - Liberty views
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold in every session from placement on, Liberty views
+
+The voltages and temperatures are those of the kit's Liberty files at each corner.
+A corner reads the cell libraries (AO, INVBUF, OA, SIMPLE and SEQ of each Vt)
+ahead of the three SRAM views, so that the session keeps the cells' ps and fF. The
+SRAMs ship one typical view, which every corner reads and the SDC derates.
+
+Cells
+~~~~~
+
+The Vt groups are read in the order LVT, RVT, SLVT. The first gives the flops, the
+tie cells, the taps and every clock cell, and synthesis and the resizer may use all
+three. LVT, which the specification leaves open, comes first. SLVT, which
+it holds to 28% of each level's instances, comes last, and
+``scripts/check_targets.py`` measures the share (4.1% on the routed slice and 3.4%
+on the top, ``runs/012_slice_route_signoff.rst`` and
+``runs/014_bank_route_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - List
+     - Cells
+     - Reason
+   * - Don't use
+     - ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``SDF*``, ``ICG*``
+     - the platform's own list, copied from its ``config.mk``
+   * - Don't use
+     - ``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``
+     - no scan twin, so that every register can become an ``SDFH`` in place
+   * - Scan twins
+     - ``DFFHQNx1``, ``x2``, ``x3`` to ``SDFHx1``, ``x2``, ``x3``
+     - swapped in by the scan stage
+   * - Clock buffers
+     - ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12``, ``BUFx12f``, ``BUFx16f``,
+       ``BUFx24``, with ``BUFx24`` as root
+     - the tree builder's list
+   * - Clock inverters
+     - ``CKINVDCx8`` to ``CKINVDCx20``
+     - written into the set-up, but not given to the tree builder
+   * - Ties, taps, fill
+     - ``TIEHIx1``, ``TIELOx1``, ``TAPCELL``, ``FILLERxp5``, ``FILLER``,
+       ``DECAPx1`` to ``DECAPx10``
+     - fill is offered in all three Vt groups
+
+``SDFH`` has a QN output only and no reset, which is why every register is mapped
+onto a ``DFFHQN`` and all logic uses synchronous reset.
+
+Unit R and C of the estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates before extraction (``rc.tcl``) come from the kit's extraction rules,
+``rcx_patterns.rules``. A layer's unit resistance is the rules' value at minimum
+width. Its unit capacitance is that of a wire between routed layers above and
+below, whose neighbours on its own layer stand at minimum spacing half the time,
+one track further a quarter of the time and far away otherwise. That is the
+picture of a block routed at about half its track capacity. Signal nets before
+global routing take the mean of M2 to M5, and clock nets take the resistance of M5
+with the capacitance of far neighbours.
+
+The routed blocks turned out sparser than that above M2. On both levels'
+routed databases ``scripts/rc_correlation.py`` read the resistance within 0.1% on
+every layer and the capacitance of the estimates high by the figures below. We
+therefore divide each layer's capacitance by the geometric mean of the two levels'
+figures (``C_HIGH_PERCENT`` in ``flow/tech.py``). Against the extraction of those
+runs that leaves both levels within 5% on every layer, with M2 closest to the
+bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 14 32
+
+   * - Layer
+     - Slice, ``runs/012``
+     - Top, ``runs/014``
+     - Divisor
+     - Left after division, slice / top
+   * - M2
+     - 0.6%
+     - 9.3%
+     - 1.049
+     - -4.1% / +4.2%
+   * - M3
+     - 37.5%
+     - 35.5%
+     - 1.365
+     - +0.7% / -0.7%
+   * - M4
+     - 14.2%
+     - 20.3%
+     - 1.172
+     - -2.6% / +2.6%
+   * - M5
+     - 55.5%
+     - 54.0%
+     - 1.547
+     - +0.5% / -0.5%
+   * - M6
+     - no signal wire
+     - 12.9%
+     - 1.129
+     - top 0%
+   * - M7
+     - no signal wire
+     - 57.9%
+     - 1.579
+     - top 0%
+
+The top's figures are from its run after the ECO. The last column is computed from
+the records' figures and has not been measured. It holds only as far as the next
+routed run of each level uses its layers as the last one did.
+
+The extraction rules leave every cut at 0 ohm. ``flow/tech.py`` takes the cut
+resistances from the platform's ``set_layer_rc -via`` lines in ``setRC.tcl`` and
+writes them into ``rc.tcl`` for the estimates and into ``tech.tcl``. From there
+``extract_routed`` in ``flow/common.tcl`` sets the resistance of each cut layer in
+the database before the flow's own extraction, as sign-off's extraction does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cut layers
+     - Resistance of one cut
+   * - V1 to V3
+     - 17.2 ohm
+   * - V4, V5
+     - 11.8 ohm
+   * - V6, V7
+     - 8.2 ohm
+   * - V8
+     - 6.3 ohm
+
+A stack of V1 to V3 on a pin is thus about 50 ohm. The script notes that the
+routed slice's worst path read 84 ps better without the cuts than the same session
+read with them. No run record holds that comparison yet.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Placement, the clock tree and global routing repair setup and hold to a margin
+beyond zero slack (``MARGINS`` in ``flow/tech.py``, in ps). The margins shrink from
+stage to stage as the estimates come closer to extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Stage
+     - Setup
+     - Hold
+     - Used in
+   * - Placement
+     - 40
+     - 0
+     - ``flow/place.tcl`` (setup repair only)
+   * - Clock tree
+     - 30
+     - 15
+     - ``flow/cts_repair.tcl``
+   * - Global route
+     - 20
+     - 12
+     - ``flow/groute.tcl``
+
+A stage's setup WNS, less its margin, may read at most 20 ps better than sign-off's
+at SS. ``scripts/stage_margin.py`` measures that on every ``make signoff`` run. It
+compares placement mode by mode, and the clock tree and global route with
+sign-off's worst mode, since their sessions time scan and functional paths
+together. It does not measure hold.
+
+The margins above have stood since the first placement, and the two runs that
+measured them missed the bound. The figures are ps above sign-off's setup WNS, which
+was -68.3 ps on the slice, and -133.9 ps in functional and +5,901.2 ps in shift mode
+on the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Stage
+     - Slice, ``runs/012``
+     - Top after its ECO, ``runs/014``
+   * - Placement
+     - +70.7
+     - +12.8 functional, +72.3 shift
+   * - Clock tree
+     - +71.6
+     - -52.5
+   * - Global route
+     - +38.1
+     - +15.0
+
+Both runs predate the cut resistances and the capacitance calibration above, which
+move the estimate of every stage, so these figures do not carry over. The margins
+stay at their present values until the next full run of both levels gives
+``stage_margin.py``'s table on the present estimates. Each stage's setup margin is
+then set from its measured difference to sign-off, and the table goes into that
+run's record.
+
+The ECO stage repairs on extraction, so its margins cover only what routing the
+changed nets again moves. They are set per level in ``[eco]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Setting
+     - Slice
+     - Top
+     - Unit
+   * - ``setup_margin``
+     - 20
+     - 20
+     - ps
+   * - ``hold_margin``
+     - 10
+     - 10
+     - ps
+   * - ``clock_slew``, judged at SS
+     - 45
+     - 45
+     - ps
+   * - ``max_transition``
+     - 280
+     - 280
+     - ps
+   * - ``port_hold_uncertainty``
+     - none
+     - 32
+     - ps
+
+``clock_slew`` is judged at SS, where the flow reads the clock pins, and is set
+below the specification's 60 ps at TT because sign-off read the first routed
+slice's worst clock pin at 146.7 ps (``runs/012_slice_route_signoff.rst``).
+``max_transition`` keeps 40 ps under the specification's 320 ps. On the top, the
+registers that capture from input ports get 32 ps of hold uncertainty. That is the
+SDC's 8 ps plus the 24 ps by which the flow's session, with both corners loaded,
+reads the tap inputs' hold better than sign-off (``flow/eco.tcl``). The 24 ps has no
+run record yet.
