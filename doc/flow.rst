@@ -2,10 +2,10 @@ Implementation flow
 ===================
 
 The flow takes each level of the block from its RTL to a routed, streamed layout
-and its views. It is our own set of plain Tcl and Python scripts in ``flow/``,
+and its views. It is a set of plain Tcl and Python scripts in ``flow/``,
 which run Yosys, OpenROAD and KLayout with one make target per stage. Each stage
-reads the database of the stage before it from ``build/LEVEL/`` and writes its own
-there, so any stage can be opened in the GUI, compared with another run or run
+reads the database of the stage before it from ``build/LEVEL/`` and writes a new
+one there, so any stage can be opened in the GUI, compared with another run or run
 again by itself. The slice (``LEVEL=tcm_slice``) is built first. The top
 (``LEVEL=tcm_bank``) is built on the slice's abstract and Liberty views and places
 the slice four times as a block.
@@ -19,8 +19,8 @@ ASAP7 platform in ``$FLOW_HOME/platforms/asap7``.
 Running the flow
 ----------------
 
-A stage is a make target, and asking for one runs every stage before it that is
-out of date. The level is the slice unless ``LEVEL`` says otherwise.
+A stage is a make target, and asking for one also runs the stages before it that
+are out of date. The level is the slice unless ``LEVEL`` says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +46,9 @@ out of date. The level is the slice unless ``LEVEL`` says otherwise.
      - removes ``build/tcm_bank/``, or both levels and ``build/tech/``
 
 Logs go to ``build/LEVEL/logs/STAGE.log``, and reports and pictures to
-``build/LEVEL/reports/``. From the clock tree on, every timing session writes its
+``build/LEVEL/reports/``. From the clock tree on, each timing session writes its
 setup WNS at SS and its hold WNS at SS and FF, with TNS and the count of failing
-endpoints, to a file of its own (``reports/cts_timing.txt``,
+endpoints, to a report (``reports/cts_timing.txt``,
 ``reports/groute_timing.txt``, ``reports/final_timing.txt`` and others).
 
 Thread count
@@ -59,7 +59,7 @@ count. ``scripts/signoff.sh`` has the same default, and ``scripts/ci.sh`` also
 reads ``NUM_THREADS`` and falls back to 8. The count reaches OpenROAD through the
 environment (``set_thread_count`` in ``flow/common.tcl``) and is no part of any
 stage's command, so a different count never makes a stage run again. We have not
-checked whether OpenROAD writes the same database at every count. A build that is
+checked whether OpenROAD writes the same database at any count. A build that is
 to be compared with a run record therefore keeps to 8, and the records give the
 count they used.
 
@@ -152,8 +152,8 @@ the functional SDC. These sessions load the SS and FF corners and read the SDC w
 the case analysis on ``scan_en`` and ``test_mode`` taken off, so scan and test paths
 are timed and repaired together with the functional ones. Once the tree is built
 the SDC is read with it in place, because the port budgets count from the
-registers' mean clock arrival. Only the report stage times each mode with its own
-SDC, as sign-off reads it.
+registers' mean clock arrival. Only the report stage times each mode with that
+mode's SDC, as sign-off reads it.
 
 Synthesis
 ~~~~~~~~~
@@ -164,7 +164,7 @@ that have a scan twin. ABC then maps the logic for delay against
 ``[synth] abc_delay_target`` (1,000 ps) over all three Vt groups. Every flop is
 named after the register bit it holds, so that equivalence checking can match
 registers by name. Two netlists come out. ``synth_bus.v`` keeps the RTL's bus
-ports, which sign-off simulates, and ``synth.v`` has every port bit split out, as
+ports, which sign-off simulates, and ``synth.v`` has each port bit split out, as
 the scan and pin scripts expect.
 
 Floorplan, grid and scan flops
@@ -174,16 +174,15 @@ Floorplan, grid and scan flops
 the outline from ``[floorplan]``. ``flow/floorplan.py`` finds the macros and pins by
 master and name and places them from ``[macros]`` and ``[pins]``. Macros stand in
 mirrored pairs whose pin edges face a shared channel, and pins go on the tracks of
-their edge and layer.
-``flow/finish_floorplan.tcl`` cuts the rows a halo short of each macro, drops row
+their edge and layer. ``flow/finish_floorplan.tcl`` cuts the rows a halo short of each macro, drops row
 pieces shorter than ``min_row_width``, adds taps and endcaps every 25 um and gives
-each tie input a tie cell of its own. The new ties are left unplaced for the global
+each tie input a separate tie cell. The new ties are left unplaced for the global
 placer, because they land on their loads' pins and some of those are over macros.
 
 ``flow/pdn.tcl`` draws the M1/M2 rails and the M5 and M6 straps from ``[pdn]``. The
 M6 straps are the slice's supply pins. ``flow/scan.py`` then swaps each
 ``DFFHQN`` for the ``SDFH`` of the same drive and name, connects ``SE`` to the scan
-enable and ties every ``SI`` to one placeholder net (``scan_si_low``) until the
+enable and ties all ``SI`` pins to one placeholder net (``scan_si_low``) until the
 chains are stitched. It stops if a flop without a scan twin is left.
 
 Placement
@@ -201,7 +200,7 @@ The stage runs three scripts on one chain of databases. ``flow/cts.tcl`` builds 
 tree with leaves of at most ``[cts] cluster_size`` sinks within
 ``cluster_diameter`` (12 sinks within 25 um) and clock wires at the unit RC of M5.
 The SRAMs' clock pins are taken off the clock net first, because the tree builder
-would give them a tree of their own, clocked well apart from their registers. Each
+would give them a separate tree, clocked well apart from their registers. Each
 SRAM then gets a leaf buffer beside its clock pin, copied from the leaf of the
 nearest register.
 
@@ -229,22 +228,23 @@ The stage fails if a net is left unrouted.
 ECO
 ~~~
 
-The ECO stage repairs the routed database on its own extraction, in two OpenROAD
+The ECO stage repairs the routed database on its extraction, in two OpenROAD
 sessions. ``flow/extract.tcl`` extracts ``route.odb`` into ``route.spef`` and never
 writes the database back, because ``extract_parasitics`` rewrites the wires that it
-measures. In the earlier ECO trials on the slice the extraction ran in the repair's
-session, and the detailed router then counted about 1.8 million violations in its
+measures. In the earlier ECO trials on the slice, whose extraction ran in the
+repair's session, the detailed router counted about 1.8 million violations in its
 first pass (``runs/012_slice_route_signoff.rst``, ``runs/014_bank_route_signoff.rst``).
+We take the rewritten wires to be the cause, but no run has confirmed it yet.
 
 ``flow/eco.tcl`` reads ``route.odb`` with that SPEF and then:
 
-* gives the clock pins over ``[eco] clock_slew`` at SS a buffer of their own at
-  their centroid, leaving the clock pins of SRAMs and slices on the tree;
+* gives the clock pins over ``[eco] clock_slew`` at SS a new buffer at their
+  centroid, leaving the clock pins of SRAMs and slices on the tree;
 * repairs design rules to ``max_transition``, then hold and setup against
   ``hold_margin`` and ``setup_margin``;
 * legalises the new and resized cells with all other cells locked;
 * removes the wires of the nets that reach those cells and routes them again,
-  keeping every other wire;
+  keeping all other wires;
 * places fill after routing, without decaps, whose M1 shapes the router has not
   seen.
 
@@ -265,10 +265,10 @@ in place of the LEF views. It runs under ``$PYTHON_EXE`` from the environment, t
 Python that carries KLayout's module. The fake SRAMs ship no layout and stay empty
 cells. Any other empty cell stops the stage.
 
-``flow/views.tcl`` writes the Liberty of each corner in a session of its own,
-because with several corners loaded every view took the slow clock-to-output. It
+``flow/views.tcl`` writes the Liberty of each corner in a separate session,
+because with several corners loaded each view took the slow clock-to-output. It
 reads the functional SDC without its input driving cell, which would otherwise be
-counted into every arc, and the database's SPEF where there is one (placement
+counted into each arc, and the database's SPEF where there is one (placement
 estimates with ideal clocks otherwise). The abstract comes from the SS session
 without its M6 obstruction, for the reason given in :doc:`integration` (Slice
 abstract).
@@ -282,7 +282,7 @@ The top is built by the same Makefile with ``LEVEL=tcm_bank``. Five things diffe
   ``make LEVEL=tcm_slice views``). They are written from the slice's
   ``VIEWS_STAGE`` database, so ``make LEVEL=tcm_bank place`` works on views of the
   placed slice and ``make signoff`` on those of the final one. Yosys reads the
-  slice as a black box from its SS Liberty, and every OpenROAD session reads its
+  slice as a black box from its SS Liberty, and the OpenROAD sessions read its
   LEF and the Liberty of each corner.
 * ``flow/floorplan_top.py`` takes the place of ``flow/floorplan.py`` and draws the
   outline itself from the slice abstract. The die is two slices and the channel
@@ -320,7 +320,7 @@ Settings
 Each level has one TOML file in ``flow/``, with lengths in um and times in ps. Its
 sections follow the stages, and a comment beside a value gives its reason and the
 run record behind it. The ``settings`` target writes the file out as Tcl
-(``set cfg(SECTION,KEY) VALUE``) in ``build/LEVEL/settings.tcl``, which every
+(``set cfg(SECTION,KEY) VALUE``) in ``build/LEVEL/settings.tcl``, which each
 OpenROAD stage sources through ``flow/common.tcl``. The Python steps read the TOML
 directly through ``flow/settings.py``.
 
@@ -369,15 +369,15 @@ directly through ``flow/settings.py``.
      - the ECO's margins and limits
      - ECO
 
-``[place]`` and ``[scan]`` count for every stage from the floorplan on because
-``flow/common.tcl`` reads the routing layers and the scan enable in every session.
+``[place]`` and ``[scan]`` count for all stages from the floorplan on because
+``flow/common.tcl`` reads the routing layers and the scan enable in each session.
 A stage that is run again writes a new database, which in turn runs the stages
 after it.
 
 When a stage runs again
 -----------------------
 
-Every stage runs through ``flow/stamp.py``. It hashes the path and content of each
+Each stage from ``tech`` to ``views`` runs through ``flow/stamp.py``, which hashes the path and content of each
 input file together with the stage's command line and keeps the result in
 ``build/LEVEL/stamps/STAGE``. The stage runs only when that key differs from the one
 of its last good run or when an output is missing. A failed stage leaves no stamp,
@@ -404,12 +404,12 @@ Three things keep the key to what a stage depends on:
 Note that a script which starts to read another section must have that section
 added to its stage's list in the Makefile, or a change there will not run the stage
 again. The ``build/`` paths in the key are absolute, so a checkout in another
-directory builds every stage again.
+directory builds all stages again.
 
 There are three ways to run one stage again:
 
 * Change one of its inputs and ask for it. After an edit of ``flow/groute.tcl``,
-  ``make LEVEL=tcm_slice NUM_THREADS=8 groute`` reports every stage before global
+  ``make LEVEL=tcm_slice NUM_THREADS=8 groute`` reports the stages before global
   routing as up to date and runs global routing alone.
 * Delete its stamp (``rm build/tcm_slice/stamps/groute``) to run it on unchanged
   inputs.
@@ -429,7 +429,7 @@ Technology set-up
 
 ``flow/tech.py`` writes the technology set-up from the installed platform and stops
 if a file it needs is missing. It only selects cells and sets estimates and
-margins, so the kit's own decks and views apply unchanged. Its stamp hashes the
+margins, so the kit's decks and views apply unchanged. Its stamp hashes the
 script and the platform's ``config.mk``, ``rcx_patterns.rules`` and ``setRC.tcl``.
 
 Corners
@@ -459,13 +459,13 @@ Corners
 The voltages and temperatures are those of the kit's Liberty files at each corner.
 A corner reads the cell libraries (AO, INVBUF, OA, SIMPLE and SEQ of each Vt)
 ahead of the three SRAM views, so that the session keeps the cells' ps and fF. The
-SRAMs ship one typical view, which every corner reads and the SDC derates.
+SRAMs ship one typical view, which all corners read and the SDC derates.
 
 Cells
 ~~~~~
 
 The Vt groups are read in the order LVT, RVT, SLVT. The first gives the flops, the
-tie cells, the taps and every clock cell, and synthesis and the resizer may use all
+tie cells, the taps and the clock cells, and synthesis and the resizer may use all
 three. LVT, which the specification leaves open, comes first. SLVT, which
 it holds to 28% of each level's instances, comes last, and
 ``scripts/check_targets.py`` measures the share (4.1% on the routed slice and 3.4%
@@ -500,8 +500,8 @@ on the top, ``runs/012_slice_route_signoff.rst`` and
        ``DECAPx1`` to ``DECAPx10``
      - fill is offered in all three Vt groups
 
-``SDFH`` has a QN output only and no reset, which is why every register is mapped
-onto a ``DFFHQN`` and all logic uses synchronous reset.
+``SDFH`` has a QN output only and no reset, which is why the registers are mapped
+onto ``DFFHQN`` and all logic uses synchronous reset.
 
 Unit R and C of the estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,7 +509,7 @@ Unit R and C of the estimates
 The estimates before extraction (``rc.tcl``) come from the kit's extraction rules,
 ``rcx_patterns.rules``. A layer's unit resistance is the rules' value at minimum
 width. Its unit capacitance is that of a wire between routed layers above and
-below, whose neighbours on its own layer stand at minimum spacing half the time,
+below, whose neighbours on the same layer stand at minimum spacing half the time,
 one track further a quarter of the time and far away otherwise. That is the
 picture of a block routed at about half its track capacity. Signal nets before
 global routing take the mean of M2 to M5, and clock nets take the resistance of M5
@@ -517,10 +517,10 @@ with the capacitance of far neighbours.
 
 The routed blocks turned out sparser than that above M2. On both levels'
 routed databases ``scripts/rc_correlation.py`` read the resistance within 0.1% on
-every layer and the capacitance of the estimates high by the figures below. We
+all layers and the capacitance of the estimates high by the figures below. We
 therefore divide each layer's capacitance by the geometric mean of the two levels'
 figures (``C_HIGH_PERCENT`` in ``flow/tech.py``). Against the extraction of those
-runs that leaves both levels within 5% on every layer, with M2 closest to the
+runs that leaves both levels within 5% on all layers, with M2 closest to the
 bound.
 
 .. list-table::
@@ -567,11 +567,11 @@ The top's figures are from its run after the ECO. The last column is computed fr
 the records' figures and has not been measured. It holds only as far as the next
 routed run of each level uses its layers as the last one did.
 
-The extraction rules leave every cut at 0 ohm. ``flow/tech.py`` takes the cut
+The extraction rules leave the cuts at 0 ohm. ``flow/tech.py`` takes the cut
 resistances from the platform's ``set_layer_rc -via`` lines in ``setRC.tcl`` and
 writes them into ``rc.tcl`` for the estimates and into ``tech.tcl``. From there
 ``extract_routed`` in ``flow/common.tcl`` sets the resistance of each cut layer in
-the database before the flow's own extraction, as sign-off's extraction does.
+the database before the flow's extraction, as sign-off's extraction does.
 
 .. list-table::
    :header-rows: 1
@@ -621,15 +621,16 @@ stage to stage as the estimates come closer to extraction.
      - ``flow/groute.tcl``
 
 A stage's setup WNS, less its margin, may read at most 20 ps better than sign-off's
-at SS. ``scripts/stage_margin.py`` measures that on every ``make signoff`` run. It
+at SS. ``scripts/stage_margin.py`` measures that in each ``make signoff`` run. It
 compares placement mode by mode, and the clock tree and global route with
 sign-off's worst mode, since their sessions time scan and functional paths
 together. It does not measure hold.
 
-The margins above have stood since the first placement, and the two runs that
-measured them missed the bound. The figures are ps above sign-off's setup WNS, which
-was -68.3 ps on the slice, and -133.9 ps in functional and +5,901.2 ps in shift mode
-on the top.
+The margins above have stood since the first placement. In the two runs that
+measured them the slice missed the bound at all three stages and the top at
+placement in shift mode. The figures below are each stage's WNS less its margin, in
+ps above sign-off's setup WNS, which was -68.3 ps on the slice, and -133.9 ps in
+functional and +5,901.2 ps in shift mode on the top.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +650,7 @@ on the top.
      - +15.0
 
 Both runs predate the cut resistances and the capacitance calibration above, which
-move the estimate of every stage, so these figures do not carry over. The margins
+move the estimates of all stages, so these figures do not carry over. The margins
 stay at their present values until the next full run of both levels gives
 ``stage_margin.py``'s table on the present estimates. Each stage's setup margin is
 then set from its measured difference to sign-off, and the table goes into that
@@ -674,7 +675,7 @@ changed nets again moves. They are set per level in ``[eco]``.
      - 10
      - 10
      - ps
-   * - ``clock_slew``, judged at SS
+   * - ``clock_slew``
      - 45
      - 45
      - ps
@@ -695,3 +696,92 @@ registers that capture from input ports get 32 ps of hold uncertainty. That is t
 SDC's 8 ps plus the 24 ps by which the flow's session, with both corners loaded,
 reads the tap inputs' hold better than sign-off (``flow/eco.tcl``). The 24 ps has no
 run record yet.
+
+Sign-off and the project's checks
+---------------------------------
+
+Sign-off is the installed ``signoff`` command, configured for each level in
+``signoff/``. The flow writes the files that the command reads (``synth_bus.v``,
+``final.odb``, ``final.gds`` and the rest), and our scripts cover what the command
+does not measure. ``make signoff`` runs ``scripts/signoff.sh`` with the thread count. The
+script builds each level to GDS, runs ``signoff run`` on it and then our checks,
+and goes on after a failure. Each step logs to ``build/signoff_logs/STEP.log``.
+The script ends with both levels' verdict lines and fails if any step failed.
+``signoff run`` exits 0 on ``SIGNOFF OPEN``, so its step passes when every miss
+stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Step
+     - Runs
+     - Result
+   * - ``LEVEL_gds``
+     - ``make LEVEL=... VIEWS_STAGE=final gds``, slice first
+     - each level to GDS
+   * - ``slice_views``
+     - ``make LEVEL=tcm_slice VIEWS_STAGE=final views``
+     - the slice's views from its final database
+   * - ``LEVEL_signoff``
+     - ``signoff run signoff/LEVEL.toml --out build/signoff/LEVEL``
+     - the verdict and ``report.json``
+   * - ``LEVEL_place_reports``
+     - ``make report``
+     - placement timing per mode for the margin table
+   * - ``LEVEL_targets``
+     - ``scripts/check_targets.py`` on ``final.odb``
+     - utilisation, outline, SLVT share, channels
+   * - ``LEVEL_rc``
+     - ``scripts/rc_correlation.py``
+     - unit R and C of the estimates against extraction, 5%
+   * - ``LEVEL_margin``
+     - ``scripts/stage_margin.py``
+     - stage WNS against sign-off, 20 ps
+   * - ``LEVEL_clocks_ss``, ``_ff``
+     - ``scripts/clock_report.tcl``
+     - insertion delay and skew
+   * - ``slice_scan``, ``bank_scan``
+     - ``scripts/scan_shift.py`` on ``final.v``
+     - shift through every chain
+   * - ``flat_CORNER_MODE``
+     - ``scripts/flat_timing.tcl`` at SS and FF in both modes
+     - the top and its four slices in one session
+   * - ``four_state``
+     - ``scripts/four_state.py``
+     - no unknown control output after reset
+
+A miss of one of our checks stands in ``signoff/pending`` under a key without a
+colon, such as ``stage_margin`` or ``rc_correlation_slice``. Note that the script
+does not clean ``build/``, and stages with a current stamp are kept. A build from a
+clean checkout starts with ``make clean``.
+
+CI (``scripts/ci.sh``) runs a shorter set on every landing. Besides the model's
+self-test, the level evaluator's bench, the four-state run and ``signoff run
+--only`` on both levels, it takes the slice through ``make LEVEL=tcm_slice place
+check``, runs ``scripts/check_targets.py`` and ``signoff run --early`` on the placed
+slice, and synthesises the top on views of the placed slice for ``signoff run
+--early`` on its netlist. The flow gate (``scripts/check_flow.py``) fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply pin, and ``scripts/check_floorplan.py`` holds the placed slice
+to its floorplan and scan targets.
+
+Not yet run
+-----------
+
+The flow as it stands at commit ``477cda5`` has not had a full run. The cut
+resistances, the capacitance calibration, the ECO in two sessions with only the
+changed nets routed again, and the slice's smaller clock leaves and slew margin
+all came after the runs of ``runs/012_slice_route_signoff.rst`` and
+``runs/014_bank_route_signoff.rst``. Until the next ``make signoff`` the following
+are open:
+
+* the stage margins, which are unmeasured on the present estimates;
+* the capacitance left after calibration, which is computed and not measured;
+* the ECO on either level in its present form;
+* the comparisons that ``flow/tech.py`` and ``flow/eco.tcl`` give for the cut
+  resistances (84 ps) and the port hold uncertainty (24 ps), which have no run
+  record;
+* the top's LEF and Liberty (``make LEVEL=tcm_bank VIEWS_STAGE=final views``),
+  which no run has built yet (see
+  :doc:`integration`, Views).
