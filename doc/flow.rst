@@ -173,9 +173,9 @@ Floorplan, grid and scan flops
 ``flow/floorplan.tcl`` reads the netlist, removes the synthesis buffers and draws
 the outline from ``[floorplan]``. ``flow/floorplan.py`` finds the macros and pins by
 master and name and places them from ``[macros]`` and ``[pins]``. Macros stand in
-mirrored pairs whose pin edges face a shared channel, and pins go on the tracks of
-their edge and layer. ``flow/finish_floorplan.tcl`` cuts the rows a halo short of each macro, drops row
-pieces shorter than ``min_row_width``, adds taps and endcaps every 25 um and gives
+mirrored pairs whose pin edges face the channel between them, and pins go on the
+tracks of their edge and layer. ``flow/finish_floorplan.tcl`` cuts the rows a halo
+short of each macro, drops row pieces shorter than ``min_row_width``, adds taps and endcaps every 25 um and gives
 each tie input a separate tie cell. The new ties are left unplaced for the global
 placer, because they land on their loads' pins and some of those are over macros.
 
