@@ -175,9 +175,10 @@ the outline from ``[floorplan]``. ``flow/floorplan.py`` finds the macros and pin
 master and name and places them from ``[macros]`` and ``[pins]``. Macros stand in
 mirrored pairs whose pin edges face the channel between them, and pins go on the
 tracks of their edge and layer. ``flow/finish_floorplan.tcl`` cuts the rows a halo
-short of each macro, drops row pieces shorter than ``min_row_width``, adds taps and endcaps every 25 um and gives
-each tie input a separate tie cell. The new ties are left unplaced for the global
-placer, because they land on their loads' pins and some of those are over macros.
+short of each macro, drops row pieces shorter than ``min_row_width``, adds taps and
+endcaps every 25 um and gives each tie input a separate tie cell. The new ties are
+left unplaced for the global placer, because they land on their loads' pins and some
+of those are over macros.
 
 ``flow/pdn.tcl`` draws the M1/M2 rails and the M5 and M6 straps from ``[pdn]``. The
 M6 straps are the slice's supply pins. ``flow/scan.py`` then swaps each
@@ -377,15 +378,15 @@ after it.
 When a stage runs again
 -----------------------
 
-Each stage from ``tech`` to ``views`` runs through ``flow/stamp.py``, which hashes the path and content of each
-input file together with the stage's command line and keeps the result in
-``build/LEVEL/stamps/STAGE``. The stage runs only when that key differs from the one
-of its last good run or when an output is missing. A failed stage leaves no stamp,
-so it runs again next time. Because the key rests on content and not on dates, an
-input that is written again unchanged leaves the stage alone, and a stage that runs
-again but writes the same bytes leaves the stages after it alone.
-``build/LEVEL/stamps/runtime.tsv`` keeps the last run time and peak memory of each
-stage.
+Each stage from ``tech`` to ``views`` runs through ``flow/stamp.py``, which hashes
+the path and content of each input file together with the stage's command line and
+keeps the result in ``build/LEVEL/stamps/STAGE``. The stage runs only when that key
+differs from the one of its last good run or when an output is missing. A failed
+stage leaves no stamp, so it runs again next time. Because the key rests on content
+and not on dates, an input that is written again unchanged leaves the stage alone,
+and a stage that runs again but writes the same bytes leaves the stages after it
+alone. ``build/LEVEL/stamps/runtime.tsv`` keeps the last run time and peak memory of
+each stage.
 
 Three things keep the key to what a stage depends on:
 
@@ -703,12 +704,12 @@ Sign-off and the project's checks
 Sign-off is the installed ``signoff`` command, configured for each level in
 ``signoff/``. The flow writes the files that the command reads (``synth_bus.v``,
 ``final.odb``, ``final.gds`` and the rest), and our scripts cover what the command
-does not measure. ``make signoff`` runs ``scripts/signoff.sh`` with the thread count. The
-script builds each level to GDS, runs ``signoff run`` on it and then our checks,
-and goes on after a failure. Each step logs to ``build/signoff_logs/STEP.log``.
-The script ends with both levels' verdict lines and fails if any step failed.
-``signoff run`` exits 0 on ``SIGNOFF OPEN``, so its step passes when every miss
-stands in ``signoff/pending``.
+does not measure. ``make signoff`` runs ``scripts/signoff.sh`` with the thread
+count. The script builds each level to GDS, runs ``signoff run`` on it and then our
+checks, and goes on after a failure. Each step logs to
+``build/signoff_logs/STEP.log``. The script ends with both levels' verdict lines and
+fails if any step failed. ``signoff run`` exits 0 on ``SIGNOFF OPEN``, so its step
+passes when every miss stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
