@@ -8,4 +8,5 @@ tcm_bank
    interface
    design_review
    integration
+   flow
    handoff

@@ -1,0 +1,788 @@
+Implementation flow
+===================
+
+The flow takes each level of the block from its RTL to a routed, streamed layout
+and its views. It is a set of plain Tcl and Python scripts in ``flow/``,
+which run Yosys, OpenROAD and KLayout with one make target per stage. Each stage
+reads the database of the stage before it from ``build/LEVEL/`` and writes a new
+one there, so any stage can be opened in the GUI, compared with another run or run
+again by itself. The slice (``LEVEL=tcm_slice``) is built first. The top
+(``LEVEL=tcm_bank``) is built on the slice's abstract and Liberty views and places
+the slice four times as a block.
+
+Two sets of inputs steer a build besides the RTL and the SDC. The settings of each
+level are in ``flow/tcm_slice.toml`` and ``flow/tcm_bank.toml``, arranged by
+stage. Everything taken from the kit (corners, cell lists, unit RC and stage
+margins) is written into ``build/tech/`` by ``flow/tech.py`` from the installed
+ASAP7 platform in ``$FLOW_HOME/platforms/asap7``.
+
+Running the flow
+----------------
+
+A stage is a make target, and asking for one also runs the stages before it that
+are out of date. The level is the slice unless ``LEVEL`` says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command
+     - Result
+   * - ``make LEVEL=tcm_slice place``
+     - the slice through synthesis, floorplan, grid, scan flops and placement
+   * - ``make LEVEL=tcm_slice check``
+     - the placement reports, the floorplan check and the flow gate
+   * - ``make LEVEL=tcm_slice VIEWS_STAGE=final gds views``
+     - the slice routed and streamed, with its views written from the final
+       database
+   * - ``make LEVEL=tcm_bank VIEWS_STAGE=final gds``
+     - the top to GDS on the views of the routed slice, once the slice's GDS is
+       built
+   * - ``make -o partition-views LEVEL=tcm_bank groute``
+     - the top through global routing, with the slice's build left as it is
+   * - ``make signoff``
+     - every level to GDS, ``signoff run`` on each and the project's own checks
+   * - ``make LEVEL=tcm_bank clean-level``, ``make clean``
+     - removes ``build/tcm_bank/``, or both levels and ``build/tech/``
+
+Logs go to ``build/LEVEL/logs/STAGE.log``, and reports and pictures to
+``build/LEVEL/reports/``. From the clock tree on, each timing session writes its
+setup WNS at SS and its hold WNS at SS and FF, with TNS and the count of failing
+endpoints, to a report (``reports/cts_timing.txt``,
+``reports/groute_timing.txt``, ``reports/final_timing.txt`` and others).
+
+Thread count
+~~~~~~~~~~~~
+
+OpenROAD runs on ``NUM_THREADS`` threads, 8 unless the command line gives another
+count. ``scripts/signoff.sh`` has the same default, and ``scripts/ci.sh`` also
+reads ``NUM_THREADS`` and falls back to 8. The count reaches OpenROAD through the
+environment (``set_thread_count`` in ``flow/common.tcl``) and is no part of any
+stage's command, so a different count never makes a stage run again. We have not
+checked whether OpenROAD writes the same database at any count. A build that is
+to be compared with a run record therefore keeps to 8, and the records give the
+count they used.
+
+Stages
+------
+
+The stages run in the order of the table. Files are in ``build/LEVEL/`` unless the
+table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 30 24 35
+
+   * - Stage
+     - Scripts
+     - Reads
+     - Writes
+   * - ``tech``
+     - ``flow/tech.py``
+     - the platform's Liberty, LEF and GDS, ``rcx_patterns.rules``,
+       ``setRC.tcl``
+     - ``build/tech/tech.json``, ``tech.tcl``, ``rc.tcl``, ``margins.tcl``,
+       ``margins.json``
+   * - ``settings``
+     - ``flow/settings.py``
+     - ``flow/LEVEL.toml``
+     - ``settings.tcl``, ``settings_synth.tcl``, ``settings/STAGE.tcl``
+   * - ``synth``
+     - ``flow/synth.tcl``, ``flow/abc_delay.script``
+     - RTL, the kit's Liberty at SS
+     - ``synth.v``, ``synth_bus.v``
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``, ``flow/floorplan.py``,
+       ``flow/finish_floorplan.tcl``
+     - ``synth.v``
+     - ``floorplan_outline.odb``, ``floorplan_macros.odb``, ``floorplan.odb``
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``floorplan.odb``
+     - ``pdn.odb``
+   * - ``scan``
+     - ``flow/scan.py``
+     - ``pdn.odb``
+     - ``scan.odb``
+   * - ``place``
+     - ``flow/place.tcl``
+     - ``scan.odb``
+     - ``place.odb``
+   * - ``cts``
+     - ``flow/cts.tcl``, ``flow/stitch.py``, ``flow/cts_repair.tcl``
+     - ``place.odb``
+     - ``cts_tree.odb``, ``stitch.odb``, ``cts.odb``
+   * - ``groute``
+     - ``flow/groute.tcl``
+     - ``cts.odb``
+     - ``groute.odb``, congestion report and map
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``groute.odb``
+     - ``route.odb``, ``reports/route_drc.rpt``
+   * - ``eco``
+     - ``flow/extract.tcl``, ``flow/eco.tcl``
+     - ``route.odb``
+     - ``route.spef``, ``eco.odb``
+   * - ``final``
+     - ``flow/finish.tcl``
+     - ``eco.odb``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+   * - ``gds``
+     - ``flow/stream_gds.py``
+     - ``final.def``, the kit's cell GDS
+     - ``final.gds``
+   * - ``views``
+     - ``flow/views.tcl``
+     - the database of ``VIEWS_STAGE`` (``place`` unless given)
+     - ``views/LEVEL.lef``, ``views/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - ``report``
+     - ``flow/report.tcl``, ``flow/report_layout.tcl``
+     - ``place.odb``, the SDC of both modes
+     - ``reports/place_func.*``, ``reports/place_shift.*``,
+       ``reports/place_layout.txt``
+   * - ``check``
+     - ``scripts/check_floorplan.py``, ``scripts/check_flow.py``
+     - ``place.odb``, the placement reports
+     - nothing (fails on a miss)
+
+Every OpenROAD stage also reads ``flow/common.tcl``, the level's settings and the
+kit files in ``build/tech/``, and from placement on the unit RC, the margins and
+the functional SDC. These sessions load the SS and FF corners and read the SDC with
+the case analysis on ``scan_en`` and ``test_mode`` taken off, so scan and test paths
+are timed and repaired together with the functional ones. Once the tree is built
+the SDC is read with it in place, because the port budgets count from the
+registers' mean clock arrival. Only the report stage times each mode with that
+mode's SDC, as sign-off reads it.
+
+Synthesis
+~~~~~~~~~
+
+Yosys reads the RTL through ``read_slang`` and synthesises it flat. Flops are
+mapped first, from the SS sequential library of the first Vt and only onto cells
+that have a scan twin. ABC then maps the logic for delay against
+``[synth] abc_delay_target`` (1,000 ps) over all three Vt groups. Every flop is
+named after the register bit it holds, so that equivalence checking can match
+registers by name. Two netlists come out. ``synth_bus.v`` keeps the RTL's bus
+ports, which sign-off simulates, and ``synth.v`` has each port bit split out, as
+the scan and pin scripts expect.
+
+Floorplan, grid and scan flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/floorplan.tcl`` reads the netlist, removes the synthesis buffers and draws
+the outline from ``[floorplan]``. ``flow/floorplan.py`` finds the macros and pins by
+master and name and places them from ``[macros]`` and ``[pins]``. Macros stand in
+mirrored pairs whose pin edges face the channel between them, and pins go on the
+tracks of their edge and layer. ``flow/finish_floorplan.tcl`` cuts the rows a halo
+short of each macro, drops row pieces shorter than ``min_row_width``, adds taps and
+endcaps every 25 um and gives each tie input a separate tie cell. The new ties are
+left unplaced for the global placer, because they land on their loads' pins and some
+of those are over macros.
+
+``flow/pdn.tcl`` draws the M1/M2 rails and the M5 and M6 straps from ``[pdn]``. The
+M6 straps are the slice's supply pins. ``flow/scan.py`` then swaps each
+``DFFHQN`` for the ``SDFH`` of the same drive and name, connects ``SE`` to the scan
+enable and ties all ``SI`` pins to one placeholder net (``scan_si_low``) until the
+chains are stitched. It stops if a flop without a scan twin is left.
+
+Placement
+~~~~~~~~~
+
+Ports are buffered, and global placement runs timing- and routability-driven at
+``[place] density``. Design repair and setup repair against the placement margin
+follow, then detailed placement. The top's placement regions are removed before
+``check_placement``, which otherwise stops on a range check.
+
+Clock tree
+~~~~~~~~~~
+
+The stage runs three scripts on one chain of databases. ``flow/cts.tcl`` builds the
+tree with leaves of at most ``[cts] cluster_size`` sinks within
+``cluster_diameter`` (12 sinks within 25 um) and clock wires at the unit RC of M5.
+The SRAMs' clock pins are taken off the clock net first, because the tree builder
+would give them a separate tree, clocked well apart from their registers. Each
+SRAM then gets a leaf buffer beside its clock pin, copied from the leaf of the
+nearest register.
+
+``flow/stitch.py`` stitches the ``[scan]`` chains leaf by leaf of the built tree, so
+that most scan inputs are fed from a flop on the same leaf buffer. Stitched by
+location alone, 9,818 shift paths missed hold and hold repair ran out of buffers
+(``runs/006_slice_cts_groute.rst``). ``flow/cts_repair.tcl`` reads the SDC again with
+the tree in place, writes the insertion delays to ``reports/cts_clock.txt`` and
+repairs setup and hold against the clock-tree margins.
+
+Global and detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global router keeps ``[route] layer_adjustments`` of each layer's tracks (a
+quarter on M2 to M5) back for the detailed router and gives up after
+``congestion_iterations`` rounds. Overflow stops the stage once the congestion
+report and map are written. Otherwise the stage repairs on the global route's
+parasitics, design rules first with ``slew_margin`` (a percentage of each limit, as
+``repair_design`` takes it), then setup and hold against the global-route margins.
+
+The route stage places fill first, decaps included and in all three Vt groups, so
+that the detailed router sees the decaps' M1 shapes. Signals are routed from M2 up.
+The stage fails if a net is left unrouted.
+
+ECO
+~~~
+
+The ECO stage repairs the routed database on its extraction, in two OpenROAD
+sessions. ``flow/extract.tcl`` extracts ``route.odb`` into ``route.spef`` and never
+writes the database back, because ``extract_parasitics`` rewrites the wires that it
+measures. In the earlier ECO trials on the slice, whose extraction ran in the
+repair's session, the detailed router counted about 1.8 million violations in its
+first pass (``runs/012_slice_route_signoff.rst``, ``runs/014_bank_route_signoff.rst``).
+We take the rewritten wires to be the cause, but no run has confirmed it yet.
+
+``flow/eco.tcl`` reads ``route.odb`` with that SPEF and then:
+
+* gives the clock pins over ``[eco] clock_slew`` at SS a new buffer at their
+  centroid, leaving the clock pins of SRAMs and slices on the tree;
+* repairs design rules to ``max_transition``, then hold and setup against
+  ``hold_margin`` and ``setup_margin``;
+* legalises the new and resized cells with all other cells locked;
+* removes the wires of the nets that reach those cells and routes them again,
+  keeping all other wires;
+* places fill after routing, without decaps, whose M1 shapes the router has not
+  seen.
+
+The final stage of both levels reads ``eco.odb`` (``ECO_LEVELS`` in the Makefile).
+A level taken out of that list gets its final database from ``route.odb``.
+
+Final database, GDS and views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/finish.tcl`` renames the port bits to plain bus names (``tap_data[0]`` rather
+than ``tap_data\[0\]``) on a private copy of the database, since renaming them in
+place crashed the SPEF reader. It writes the database, DEF and netlist before the
+extraction, which drops the router's patches, and then extracts ``final.spef`` and
+reports timing on it.
+
+``flow/stream_gds.py`` streams the DEF with KLayout and puts the kit's cell layouts
+in place of the LEF views. It runs under ``$PYTHON_EXE`` from the environment, the
+Python that carries KLayout's module. The fake SRAMs ship no layout and stay empty
+cells. Any other empty cell stops the stage.
+
+``flow/views.tcl`` writes the Liberty of each corner in a separate session,
+because with several corners loaded each view took the slow clock-to-output. It
+reads the functional SDC without its input driving cell, which would otherwise be
+counted into each arc, and the database's SPEF where there is one (placement
+estimates with ideal clocks otherwise). The abstract comes from the SS session
+without its M6 obstruction, for the reason given in :doc:`integration` (Slice
+abstract).
+
+The top level
+-------------
+
+The top is built by the same Makefile with ``LEVEL=tcm_bank``. Five things differ.
+
+* Its synthesis first asks for the slice's views (``partition-views``, which runs
+  ``make LEVEL=tcm_slice views``). They are written from the slice's
+  ``VIEWS_STAGE`` database, so ``make LEVEL=tcm_bank place`` works on views of the
+  placed slice and ``make signoff`` on those of the final one. Yosys reads the
+  slice as a black box from its SS Liberty, and the OpenROAD sessions read its
+  LEF and the Liberty of each corner.
+* ``flow/floorplan_top.py`` takes the place of ``flow/floorplan.py`` and draws the
+  outline itself from the slice abstract. The die is two slices and the channel
+  wide, and two slices and the spine high. The spine is raised in whole rows until
+  the M6 supply pins of the mirrored north slices fall on the pattern of the south
+  ones. The script then places the slices, the snapshot SRAM pairs, the pins by
+  edge and the register regions of the through bus and the tap stages
+  (``[regions]``).
+* ``flow/pdn_top.tcl`` takes the place of ``flow/pdn.tcl``. The spine's M6 straps
+  continue the slices' M6 pins, and an M8/M9 mesh covers the die with the M9 straps
+  as the block's supply pins. The M9 straps land on the slices' M6 pins through via
+  stacks of at most ``[pdn] stack_columns`` cuts across, and M6 is closed over each
+  slice once the grid is in. At 12 cuts across, the stacks' M7 pads were 1.542 um
+  wide and gave 827 markers of M7.W.2 at sign-off. At 3 they are 0.516 um
+  (``runs/014_bank_route_signoff.rst``).
+* ``flow/cts_top.tcl`` takes the place of ``flow/cts.tcl``. The slices' clock pins
+  hang on an H over the spine, and the top's registers sit behind a delay chain
+  whose length is set after the tree, so that their mean arrival at SS equals the
+  slice pins' arrival plus the slice's insertion delay (334.1 ps in its SS view,
+  ``runs/013_bank_clock_tree.rst``). The snapshot SRAMs are fed from a tap of that
+  chain, ``[cts] sram_lead`` (100 ps) ahead of the registers, which gives their
+  write inputs the hold they need at FF.
+* ``flow/scan_repair.tcl`` runs between stitching and ``flow/cts_repair.tcl``. It
+  buffers the wires that stitching draws from the north-edge scan ports across the
+  spine, which unbuffered missed setup by up to 565 ps
+  (``runs/013_bank_clock_tree.rst``).
+
+The top's GDS stage also merges the slice's ``final.gds``. No rule of the top
+builds it, so the slice's ``gds`` must have run first, as it does in
+``make signoff``.
+
+Settings
+--------
+
+Each level has one TOML file in ``flow/``, with lengths in um and times in ps. Its
+sections follow the stages, and a comment beside a value gives its reason and the
+run record behind it. The ``settings`` target writes the file out as Tcl
+(``set cfg(SECTION,KEY) VALUE``) in ``build/LEVEL/settings.tcl``, which each
+OpenROAD stage sources through ``flow/common.tcl``. The Python steps read the TOML
+directly through ``flow/settings.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Section
+     - Contents
+     - Stages that run again on a change
+   * - ``[design]``
+     - top module, RTL files, black boxes, partitions, SDC files, clocks
+     - every stage
+   * - ``[synth]``
+     - ABC delay target, registers kept apart (top)
+     - synthesis
+   * - ``[floorplan]``
+     - core size and margin (slice), channel and spine rules (top), utilisation
+       bounds
+     - floorplan
+   * - ``[macros]``
+     - macro groups or pairs, channels, halo, shortest row
+     - floorplan, grid, clock tree
+   * - ``[pins]``
+     - pin layers, pitch and order by edge
+     - floorplan
+   * - ``[regions]``
+     - register regions of the spine (top only)
+     - floorplan
+   * - ``[pdn]``
+     - strap widths, pitches and offsets, via stacks (top)
+     - floorplan, grid
+   * - ``[place]``
+     - density, signal and clock routing layers
+     - every stage from the floorplan on
+   * - ``[scan]``
+     - chain count, enable, stitching bands, port buffer
+     - every stage from the floorplan on
+   * - ``[cts]``
+     - clock wire layer, leaf size, SRAM lead (top)
+     - clock tree
+   * - ``[route]``
+     - track adjustments, bottom layer, rounds against overflow, slew margin
+     - global route, detailed route, ECO
+   * - ``[eco]``
+     - the ECO's margins and limits
+     - ECO
+
+``[place]`` and ``[scan]`` count for all stages from the floorplan on because
+``flow/common.tcl`` reads the routing layers and the scan enable in each session.
+A stage that is run again writes a new database, which in turn runs the stages
+after it.
+
+When a stage runs again
+-----------------------
+
+Each stage from ``tech`` to ``views`` runs through ``flow/stamp.py``, which hashes
+the path and content of each input file together with the stage's command line and
+keeps the result in ``build/LEVEL/stamps/STAGE``. The stage runs only when that key
+differs from the one of its last good run or when an output is missing. A failed
+stage leaves no stamp, so it runs again next time. Because the key rests on content
+and not on dates, an input that is written again unchanged leaves the stage alone,
+and a stage that runs again but writes the same bytes leaves the stages after it
+alone. ``build/LEVEL/stamps/runtime.tsv`` keeps the last run time and peak memory of
+each stage.
+
+Three things keep the key to what a stage depends on:
+
+* Each stage hashes ``build/LEVEL/settings/STAGE.tcl``, which holds only the
+  sections listed for it in the table above (``STAGE_SECTIONS_stage`` in the
+  Makefile), although it sources the whole ``settings.tcl``. A change to the top's
+  ``[eco]`` section therefore runs the ECO and the stages after it, and nothing
+  before. Synthesis hashes ``settings_synth.tcl``, which holds ``[design]`` and
+  ``[synth]`` only.
+* The technology set-up is split into kit files (``tech.json``, ``tech.tcl``), unit
+  RC (``rc.tcl``) and margins (``margins.tcl``, ``margins.json``). Synthesis,
+  floorplan, grid, scan flops and GDS read only the kit files, so a new RC
+  calibration or margin runs the flow again from placement on.
+* The thread count is passed through the environment, as described above.
+
+Note that a script which starts to read another section must have that section
+added to its stage's list in the Makefile, or a change there will not run the stage
+again. The ``build/`` paths in the key are absolute, so a checkout in another
+directory builds all stages again.
+
+There are three ways to run one stage again:
+
+* Change one of its inputs and ask for it. After an edit of ``flow/groute.tcl``,
+  ``make LEVEL=tcm_slice NUM_THREADS=8 groute`` reports the stages before global
+  routing as up to date and runs global routing alone.
+* Delete its stamp (``rm build/tcm_slice/stamps/groute``) to run it on unchanged
+  inputs.
+* Hold an earlier stage with ``make -o``. ``make -o cts LEVEL=tcm_slice groute`` runs
+  global routing on the ``cts.odb`` that is there, and make looks neither at the
+  clock tree nor at any stage before it. ``make -o partition-views -o tech
+  LEVEL=tcm_bank ...`` works on the top with the slice and the technology set-up
+  held, as in ``runs/014_bank_route_signoff.rst``. The next make without ``-o`` runs
+  a held stage again if its inputs have changed since.
+
+The ``settings`` target is a prerequisite of synthesis, so with a stage held by
+``-o`` the settings files are not written again. After an edit of a level's TOML,
+run ``make LEVEL=... settings`` before a held build.
+
+Technology set-up
+-----------------
+
+``flow/tech.py`` writes the technology set-up from the installed platform and stops
+if a file it needs is missing. It only selects cells and sets estimates and
+margins, so the kit's decks and views apply unchanged. Its stamp hashes the
+script and the platform's ``config.mk``, ``rcx_patterns.rules`` and ``setRC.tcl``.
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 58
+
+   * - Corner
+     - Voltage
+     - Temperature
+     - Used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold in every timing session, synthesis, Liberty views
+   * - TT
+     - 0.70 V
+     - 25 C
+     - Liberty views
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold in every session from placement on, Liberty views
+
+The voltages and temperatures are those of the kit's Liberty files at each corner.
+A corner reads the cell libraries (AO, INVBUF, OA, SIMPLE and SEQ of each Vt)
+ahead of the three SRAM views, so that the session keeps the cells' ps and fF. The
+SRAMs ship one typical view, which all corners read and the SDC derates.
+
+Cells
+~~~~~
+
+The Vt groups are read in the order LVT, RVT, SLVT. The first gives the flops, the
+tie cells, the taps and the clock cells, and synthesis and the resizer may use all
+three. LVT, which the specification leaves open, comes first. SLVT, which
+it holds to 28% of each level's instances, comes last, and
+``scripts/check_targets.py`` measures the share (4.1% on the routed slice and 3.4%
+on the top, ``runs/012_slice_route_signoff.rst`` and
+``runs/014_bank_route_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - List
+     - Cells
+     - Reason
+   * - Don't use
+     - ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``SDF*``, ``ICG*``
+     - the platform's own list, copied from its ``config.mk``
+   * - Don't use
+     - ``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``
+     - no scan twin, so that every register can become an ``SDFH`` in place
+   * - Scan twins
+     - ``DFFHQNx1``, ``x2``, ``x3`` to ``SDFHx1``, ``x2``, ``x3``
+     - swapped in by the scan stage
+   * - Clock buffers
+     - ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12``, ``BUFx12f``, ``BUFx16f``,
+       ``BUFx24``, with ``BUFx24`` as root
+     - the tree builder's list
+   * - Clock inverters
+     - ``CKINVDCx8`` to ``CKINVDCx20``
+     - written into the set-up, but not given to the tree builder
+   * - Ties, taps, fill
+     - ``TIEHIx1``, ``TIELOx1``, ``TAPCELL``, ``FILLERxp5``, ``FILLER``,
+       ``DECAPx1`` to ``DECAPx10``
+     - fill is offered in all three Vt groups
+
+``SDFH`` has a QN output only and no reset, which is why the registers are mapped
+onto ``DFFHQN`` and all logic uses synchronous reset.
+
+Unit R and C of the estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates before extraction (``rc.tcl``) come from the kit's extraction rules,
+``rcx_patterns.rules``. A layer's unit resistance is the rules' value at minimum
+width. Its unit capacitance is that of a wire between routed layers above and
+below, whose neighbours on the same layer stand at minimum spacing half the time,
+one track further a quarter of the time and far away otherwise. That is the
+picture of a block routed at about half its track capacity. Signal nets before
+global routing take the mean of M2 to M5, and clock nets take the resistance of M5
+with the capacitance of far neighbours.
+
+The routed blocks turned out sparser than that above M2. On both levels'
+routed databases ``scripts/rc_correlation.py`` read the resistance within 0.1% on
+all layers and the capacitance of the estimates high by the figures below. We
+therefore divide each layer's capacitance by the geometric mean of the two levels'
+figures (``C_HIGH_PERCENT`` in ``flow/tech.py``). Against the extraction of those
+runs that leaves both levels within 5% on all layers, with M2 closest to the
+bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 14 32
+
+   * - Layer
+     - Slice, ``runs/012``
+     - Top, ``runs/014``
+     - Divisor
+     - Left after division, slice / top
+   * - M2
+     - 0.6%
+     - 9.3%
+     - 1.049
+     - -4.1% / +4.2%
+   * - M3
+     - 37.5%
+     - 35.5%
+     - 1.365
+     - +0.7% / -0.7%
+   * - M4
+     - 14.2%
+     - 20.3%
+     - 1.172
+     - -2.6% / +2.6%
+   * - M5
+     - 55.5%
+     - 54.0%
+     - 1.547
+     - +0.5% / -0.5%
+   * - M6
+     - no signal wire
+     - 12.9%
+     - 1.129
+     - top 0%
+   * - M7
+     - no signal wire
+     - 57.9%
+     - 1.579
+     - top 0%
+
+The top's figures are from its run after the ECO. The last column is computed from
+the records' figures and has not been measured. It holds only as far as the next
+routed run of each level uses its layers as the last one did.
+
+The extraction rules leave the cuts at 0 ohm. ``flow/tech.py`` takes the cut
+resistances from the platform's ``set_layer_rc -via`` lines in ``setRC.tcl`` and
+writes them into ``rc.tcl`` for the estimates and into ``tech.tcl``. From there
+``extract_routed`` in ``flow/common.tcl`` sets the resistance of each cut layer in
+the database before the flow's extraction, as sign-off's extraction does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cut layers
+     - Resistance of one cut
+   * - V1 to V3
+     - 17.2 ohm
+   * - V4, V5
+     - 11.8 ohm
+   * - V6, V7
+     - 8.2 ohm
+   * - V8
+     - 6.3 ohm
+
+A stack of V1 to V3 on a pin is thus about 50 ohm. The script notes that the
+routed slice's worst path read 84 ps better without the cuts than the same session
+read with them. No run record holds that comparison yet.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Placement, the clock tree and global routing repair setup and hold to a margin
+beyond zero slack (``MARGINS`` in ``flow/tech.py``, in ps). The margins shrink from
+stage to stage as the estimates come closer to extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Stage
+     - Setup
+     - Hold
+     - Used in
+   * - Placement
+     - 40
+     - 0
+     - ``flow/place.tcl`` (setup repair only)
+   * - Clock tree
+     - 30
+     - 15
+     - ``flow/cts_repair.tcl``
+   * - Global route
+     - 20
+     - 12
+     - ``flow/groute.tcl``
+
+A stage's setup WNS, less its margin, may read at most 20 ps better than sign-off's
+at SS. ``scripts/stage_margin.py`` measures that in each ``make signoff`` run. It
+compares placement mode by mode, and the clock tree and global route with
+sign-off's worst mode, since their sessions time scan and functional paths
+together. It does not measure hold.
+
+The margins above have stood since the first placement. In the two runs that
+measured them the slice missed the bound at all three stages and the top at
+placement in shift mode. The figures below are each stage's WNS less its margin, in
+ps above sign-off's setup WNS, which was -68.3 ps on the slice, and -133.9 ps in
+functional and +5,901.2 ps in shift mode on the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Stage
+     - Slice, ``runs/012``
+     - Top after its ECO, ``runs/014``
+   * - Placement
+     - +70.7
+     - +12.8 functional, +72.3 shift
+   * - Clock tree
+     - +71.6
+     - -52.5
+   * - Global route
+     - +38.1
+     - +15.0
+
+Both runs predate the cut resistances and the capacitance calibration above, which
+move the estimates of all stages, so these figures do not carry over. The margins
+stay at their present values until the next full run of both levels gives
+``stage_margin.py``'s table on the present estimates. Each stage's setup margin is
+then set from its measured difference to sign-off, and the table goes into that
+run's record.
+
+The ECO stage repairs on extraction, so its margins cover only what routing the
+changed nets again moves. They are set per level in ``[eco]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Setting
+     - Slice
+     - Top
+     - Unit
+   * - ``setup_margin``
+     - 20
+     - 20
+     - ps
+   * - ``hold_margin``
+     - 10
+     - 10
+     - ps
+   * - ``clock_slew``
+     - 45
+     - 45
+     - ps
+   * - ``max_transition``
+     - 280
+     - 280
+     - ps
+   * - ``port_hold_uncertainty``
+     - none
+     - 32
+     - ps
+
+``clock_slew`` is judged at SS, where the flow reads the clock pins, and is set
+below the specification's 60 ps at TT because sign-off read the first routed
+slice's worst clock pin at 146.7 ps (``runs/012_slice_route_signoff.rst``).
+``max_transition`` keeps 40 ps under the specification's 320 ps. On the top, the
+registers that capture from input ports get 32 ps of hold uncertainty. That is the
+SDC's 8 ps plus the 24 ps by which the flow's session, with both corners loaded,
+reads the tap inputs' hold better than sign-off (``flow/eco.tcl``). The 24 ps has no
+run record yet.
+
+Sign-off and the project's checks
+---------------------------------
+
+Sign-off is the installed ``signoff`` command, configured for each level in
+``signoff/``. The flow writes the files that the command reads (``synth_bus.v``,
+``final.odb``, ``final.gds`` and the rest), and our scripts cover what the command
+does not measure. ``make signoff`` runs ``scripts/signoff.sh`` with the thread
+count. The script builds each level to GDS, runs ``signoff run`` on it and then our
+checks, and goes on after a failure. Each step logs to
+``build/signoff_logs/STEP.log``. The script ends with both levels' verdict lines and
+fails if any step failed. ``signoff run`` exits 0 on ``SIGNOFF OPEN``, so its step
+passes when every miss stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Step
+     - Runs
+     - Result
+   * - ``LEVEL_gds``
+     - ``make LEVEL=... VIEWS_STAGE=final gds``, slice first
+     - each level to GDS
+   * - ``slice_views``
+     - ``make LEVEL=tcm_slice VIEWS_STAGE=final views``
+     - the slice's views from its final database
+   * - ``LEVEL_signoff``
+     - ``signoff run signoff/LEVEL.toml --out build/signoff/LEVEL``
+     - the verdict and ``report.json``
+   * - ``LEVEL_place_reports``
+     - ``make report``
+     - placement timing per mode for the margin table
+   * - ``LEVEL_targets``
+     - ``scripts/check_targets.py`` on ``final.odb``
+     - utilisation, outline, SLVT share, channels
+   * - ``LEVEL_rc``
+     - ``scripts/rc_correlation.py``
+     - unit R and C of the estimates against extraction, 5%
+   * - ``LEVEL_margin``
+     - ``scripts/stage_margin.py``
+     - stage WNS against sign-off, 20 ps
+   * - ``LEVEL_clocks_ss``, ``_ff``
+     - ``scripts/clock_report.tcl``
+     - insertion delay and skew
+   * - ``slice_scan``, ``bank_scan``
+     - ``scripts/scan_shift.py`` on ``final.v``
+     - shift through every chain
+   * - ``flat_CORNER_MODE``
+     - ``scripts/flat_timing.tcl`` at SS and FF in both modes
+     - the top and its four slices in one session
+   * - ``four_state``
+     - ``scripts/four_state.py``
+     - no unknown control output after reset
+
+A miss of one of our checks stands in ``signoff/pending`` under a key without a
+colon, such as ``stage_margin`` or ``rc_correlation_slice``. Note that the script
+does not clean ``build/``, and stages with a current stamp are kept. A build from a
+clean checkout starts with ``make clean``.
+
+CI (``scripts/ci.sh``) runs a shorter set on every landing. Besides the model's
+self-test, the level evaluator's bench, the four-state run and ``signoff run
+--only`` on both levels, it takes the slice through ``make LEVEL=tcm_slice place
+check``, runs ``scripts/check_targets.py`` and ``signoff run --early`` on the placed
+slice, and synthesises the top on views of the placed slice for ``signoff run
+--early`` on its netlist. The flow gate (``scripts/check_flow.py``) fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply pin, and ``scripts/check_floorplan.py`` holds the placed slice
+to its floorplan and scan targets.
+
+Not yet run
+-----------
+
+The flow as it stands at commit ``477cda5`` has not had a full run. The cut
+resistances, the capacitance calibration, the ECO in two sessions with only the
+changed nets routed again, and the slice's smaller clock leaves and slew margin
+all came after the runs of ``runs/012_slice_route_signoff.rst`` and
+``runs/014_bank_route_signoff.rst``. Until the next ``make signoff`` the following
+are open:
+
+* the stage margins, which are unmeasured on the present estimates;
+* the capacitance left after calibration, which is computed and not measured;
+* the ECO on either level in its present form;
+* the comparisons that ``flow/tech.py`` and ``flow/eco.tcl`` give for the cut
+  resistances (84 ps) and the port hold uncertainty (24 ps), which have no run
+  record;
+* the top's LEF and Liberty (``make LEVEL=tcm_bank VIEWS_STAGE=final views``),
+  which no run has built yet (see
+  :doc:`integration`, Views).
