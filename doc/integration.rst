@@ -218,4 +218,9 @@ edge k appears on ``through_out`` after edge k+2, so the bus takes three
 ``fabric_clk`` cycles pin to pin including the budgets outside. Both ports meet a
 register directly, so the framer and the fabric each see a register-to-register
 path with 550 ps outside the block. The bus is otherwise not touched, and it reads
-all zeros while ``fabric_rst_n`` holds it in reset.
+all zeros while ``fabric_rst_n`` holds it in reset. The reset passes the two-stage
+synchronizer and then a register in each column, so ``through_out`` drops to zeros
+three ``fabric_clk`` edges after the first edge that samples the pin low, and the
+bus runs again from the third edge after the first that samples it high. All three
+stages are cleared, so two more zero words follow the release before the first new
+word arrives.

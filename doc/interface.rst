@@ -41,13 +41,15 @@ Clocks and resets
 All clocks run during reset. Each reset is taken through a two-stage synchroniser
 in its own domain, for assertion and release alike, and all logic behind it uses a
 synchronous reset. Take E0 as the first edge of a domain's clock that samples its
-reset pin low and R0 as the first that samples it high. The ``cfg_clk`` and
-``fabric_clk`` logic is in reset from edge E0+2 and runs normally from edge R0+2.
-The ``core_clk`` logic, top and slices alike, takes one more registered stage on
-its way to the slices and so is in reset from E0+3 and runs from R0+3.
+reset pin low and R0 as the first that samples it high. The ``cfg_clk`` logic is
+in reset from edge E0+2 and runs normally from edge R0+2. The ``core_clk`` logic,
+top and slices alike, takes one more registered stage on its way to the slices, and
+the ``fabric_clk`` logic one more on its way to each through-bus register column,
+so both are in reset from E0+3 and run from R0+3.
 While a domain is in reset every ready or valid output that it drives is low (``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
 ``axi_rvalid`` and ``irq`` for ``cfg_clk``), and ``through_out`` is all zeros for
-``fabric_clk``. The outputs follow the logic, so they drop after edge E0+2.
+``fabric_clk``. The outputs follow the logic, so they drop after edge E0+2 on
+``cfg_clk`` and after edge E0+3 on ``fabric_clk``.
 
 What each reset does alone:
 
@@ -638,5 +640,5 @@ Scan and test
 
 ``scan_in[39:0]`` and ``scan_out[39:0]`` carry 40 chains: 0 to 7 in the top's own
 logic, 8 + 8s to 15 + 8s in slice s. ``scan_en`` shifts every chain. ``test_mode``
-opens every clock gate and bypasses the reset synchronisers, so the reset pins
-reach the registers directly during test.
+opens every clock gate and bypasses the reset synchronisers and the registered
+copies behind them, so the reset pins reach the registers directly during test.

@@ -281,7 +281,9 @@ has an asynchronous reset, and an asynchronous assertion into synchronous logic
 would reach the flops in different cycles and could tear an SRAM write. The top
 feeds one register per slice and one for the spine from the core synchronizer, each
 placed beside the logic it resets, so all five core-domain resets release in the
-same cycle. The synchronizer delays a reset but does not shorten it.
+same cycle. In the same way each of the three through-bus register columns gets its
+own register from the fabric synchronizer, placed in that column, so no reset net
+crosses the die. Every such stage delays a reset but does not shorten it.
 
 .. list-table::
    :header-rows: 1
@@ -302,8 +304,8 @@ same cycle. The synchronizer delays a reset but does not shorten it.
        slave and the ``cfg_clk`` registers must be cleared.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles
-     - The two synchronizer stages and the three through-bus stages, which drive
-       zeros while in reset.
+     - The two synchronizer stages, the register of each column and the three
+       through-bus stages, which drive zeros while in reset.
 
 A core reset returns every slice to its power-up state. After release each slice
 walks 256 addresses and clears all eight of its memories, and the second engine
@@ -515,8 +517,29 @@ The RTL is frozen at the commit that introduced the shifting queue and seven lan
      - 215,752
 
 The top's die is two slice widths plus the 10.26 um channel and the 2.16 um core
-margins, by two slice heights plus the 100.17 um spine. Later changes to the RTL are
-ECOs, applied as patches in ``eco/``.
+margins, by two slice heights plus the 100.17 um spine.
+
+A later change to the RTL is made only for a reason found in a run report, and is
+listed here with that reason. The layout is then built again from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Cost
+   * - Each through-bus register column resets from its own register
+       (``through_west_reset_q``, ``through_middle_reset_q``,
+       ``through_east_reset_q``), fed from the fabric synchronizer and placed in
+       the column.
+     - The routed top's sign-off read setup -59.7 ps at SS on 16 endpoints, from
+       the synchronizer's output to through-bus registers. That one net reached
+       all 1,920 registers in three columns 250 um apart
+       (``runs/014_bank_route_signoff.rst``).
+     - Three registers and their three test-mode selects. The through bus enters
+       and leaves reset one ``fabric_clk`` cycle later. The minimum reset length
+       stays 4 cycles.
 
 Floorplan
 ---------

@@ -414,6 +414,14 @@ members = {
     "through_middle": named("u_through_bus.stage_middle["),
     "through_east": driving_registers(bterm for name, bterm in bterms.items() if name.replace("\\", "").startswith("through_out[")),
 }
+
+# each column's own copy of the fabric reset
+for column in ("west", "middle", "east"):
+    copy = named(f"through_{column}_reset_q")
+    if len(copy) != 1:
+        raise SystemExit(f"floorplan_top: through_{column}_reset_q matches {len(copy)} registers")
+    members[f"through_{column}"] |= copy
+
 for tap in range(4):
     west, east = tap_pins[tap]
     west = max(west, boxes["through_west"][2])

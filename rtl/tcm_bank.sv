@@ -64,7 +64,7 @@ module tcm_bank (
   // reset synchronisers
   logic core_reset_synced_n;
   logic cfg_reset_n;
-  logic fabric_reset_n;
+  logic fabric_reset_synced_n;
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -84,7 +84,7 @@ module tcm_bank (
     .clk       (fabric_clk),
     .rst_n_in  (fabric_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (fabric_reset_n)
+    .rst_n_out (fabric_reset_synced_n)
   );
 
   // Core reset distribution. Each slice and the spine get their own register,
@@ -112,6 +112,30 @@ module tcm_bank (
   end
 
   assign core_reset_n = test_mode ? core_rst_n : spine_reset_q;
+
+  // Fabric reset distribution. The through bus stands in three register
+  // columns 250 um apart, so each column gets its own register, placed in
+  // the column and fed from the synchroniser. A single net from the
+  // synchroniser to all 1,920 registers missed setup at the slow corner.
+  // Synthesis must keep the three copies apart, and test mode bypasses
+  // them as it does the synchroniser.
+  logic fabric_west_reset_n;
+  logic fabric_middle_reset_n;
+  logic fabric_east_reset_n;
+
+  (* keep *) logic through_west_reset_q;
+  (* keep *) logic through_middle_reset_q;
+  (* keep *) logic through_east_reset_q;
+
+  always_ff @(posedge fabric_clk) begin
+    through_west_reset_q <= fabric_reset_synced_n;
+    through_middle_reset_q <= fabric_reset_synced_n;
+    through_east_reset_q <= fabric_reset_synced_n;
+  end
+
+  assign fabric_west_reset_n = test_mode ? fabric_rst_n : through_west_reset_q;
+  assign fabric_middle_reset_n = test_mode ? fabric_rst_n : through_middle_reset_q;
+  assign fabric_east_reset_n = test_mode ? fabric_rst_n : through_east_reset_q;
 
   logic test_enable;
 
@@ -547,10 +571,12 @@ module tcm_bank (
 
   // through bus
   through_bus u_through_bus (
-    .clk     (fabric_clk),
-    .rst_n   (fabric_reset_n),
-    .bus_in  (through_in),
-    .bus_out (through_out)
+    .clk          (fabric_clk),
+    .west_rst_n   (fabric_west_reset_n),
+    .middle_rst_n (fabric_middle_reset_n),
+    .east_rst_n   (fabric_east_reset_n),
+    .bus_in       (through_in),
+    .bus_out      (through_out)
   );
 
 endmodule

@@ -436,7 +436,7 @@ module tcm_bank_tb;
   end
 
   // through bus: random words, and every output word checked against the
-  // three stages, each reset two edges after its pin is sampled low (at
+  // three stages, each reset three edges after its pin is sampled low (at
   // that edge in test mode)
   always @(posedge fabric_clk) begin
     logic         cleared;
@@ -449,12 +449,12 @@ module tcm_bank_tb;
     history[2] = through_history[1];
     if (through_checking && fabric_cycle > 8) begin
       // After edge m the output holds the word sampled at m-2, and the stages
-      // acting at m, m-1 and m-2 are reset by the pin sampled two edges
+      // acting at m, m-1 and m-2 are reset by the pin sampled three edges
       // earlier each.  In test mode the pin reaches them at the same edge.
       if (test_mode)
         cleared = low[0] | low[1] | low[2];
       else
-        cleared = low[2] | low[3] | low[4];
+        cleared = low[3] | low[4] | low[5];
       if (cleared) begin
         if (through_out !== '0)
           fail("through_out is not zero while the fabric_clk domain is in reset");
