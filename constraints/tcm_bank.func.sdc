@@ -80,6 +80,13 @@ foreach {reference first last} [list $config 0 0 $core 1 4 $fabric 5 7 $core 8 3
     set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
   }
 }
+
+# No logic on the chip samples a scan output in functional mode. The tester
+# reads them only in scan shift, which the shift constraints time, so their
+# setup is not checked here. The output delays stay, so that every scan
+# output keeps its clock and its hold check.
+set_false_path -setup -to [get_ports scan_out*]
+
 set_input_delay {*}$fabric -max 550 [get_ports through_in*]
 set_input_delay {*}$fabric -min 0 [get_ports through_in*]
 set_output_delay {*}$fabric -max 550 [get_ports through_out*]

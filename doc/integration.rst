@@ -113,9 +113,9 @@ the first synchronizer stage.
      - 500
      -
    * - ``scan_in``, ``scan_out``
-     - ``core_clk``
+     - Clock of the chain
      - 500
-     - 500
+     - 0 for hold only (see Scan)
    * - ``axi_``
      - ``cfg_clk``
      - 900
@@ -208,6 +208,17 @@ the registers directly.
 Block chain 8 + 8s + i is chain i of slice s. A chain stays in one clock domain or
 crosses through a lockup latch. The chain lengths are recorded in ``runs/`` with the
 scan insertion.
+
+The scan ports serve only the tester, in scan shift at 100 MHz, where every port has
+30% of the period outside. In functional mode the chip holds ``scan_en`` and
+``test_mode`` low, and each ``scan_out`` pin then shows the last register of its
+chain changing with the functional logic. The chip must not capture ``scan_out`` on
+any clock in functional mode, for example by sending it only to the tester's pins or
+through a selection that test mode alone opens. The block's functional constraints
+therefore check no setup from the chains to ``scan_out``, and keep its hold check
+with 0 ps outside. ``scan_in`` keeps its 500 ps budget. Both are timed against the
+clock of their chain: chain 0 on ``cfg_clk``, chains 1 to 4 and 8 to 39 on
+``core_clk``, and chains 5 to 7 on ``fabric_clk``.
 
 Through bus
 -----------

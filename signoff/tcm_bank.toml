@@ -19,17 +19,16 @@ sdc = ["constraints/tcm_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/tcm_bank.shift.sdc"]
 
-# Scan pins in functional mode: the same 500 ps as second_tick, which comes
-# from the same north edge; in shift mode the locked 30% applies.
+# Scan inputs in functional mode: the same 500 ps as second_tick, which
+# comes from the same north edge; in shift mode the locked 30% applies.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.500]
 
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.500]
+# Scan outputs have no functional budget: nothing on the chip samples them
+# in functional mode, so the functional SDC checks only their hold. They
+# are timed against the tester in shift mode.
 
 [[macro]]
 name = "tcm_slice"
