@@ -117,3 +117,12 @@ estimates.
      - 0
      - routing 1, then 0 after the ECO; sign-off DRC 827 markers of M7.W.2
      - 82.4% of the free spine, 33,393 logic cells after the ECO
+   * - ``015_reset_copies_scan_outputs``
+     - tcm_bank
+     - RTL and constraints only; ``signoff --only slack`` on the routed top of ``014``
+     - -59.7 at sign-off (fabric reset, before the new RTL is built)
+     - -332.8 (16 endpoints)
+     - as in ``014``
+     - not rerun
+     - not rerun
+     - three registers added in RTL

@@ -13,7 +13,7 @@ east. The block holds 36 SRAM macros.
 
 ![tcm_bank routed after its ECO: four slices, the spine with its four snapshot SRAMs, M6 along the spine and M7 over the slices to their pins](runs/img/tcm_bank_route.png)
 
-The design is **not signed off**. The RTL is frozen (commit `32ceb34`, outlines in
+The design is **not signed off**. The RTL is frozen (commit `32ceb34`, outlines and the one later change in
 `doc/specification.rst`, section RTL freeze). Both levels are routed, streamed to
 GDS and run through `signoff run`. The slice passes placement, routing, grid,
 DRC, LVS, equivalence, crossings, bench and coverage, and misses setup, hold,
@@ -32,10 +32,10 @@ Figures come from the run records in `runs/` and the commit named there.
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | Tap throughput | 1,024 Gb/s | 1,024 Gb/s (`FIGURE tap_gbps`) | signoff bench, commit `32ceb34` |
-| Testbench on RTL | 8 runs pass | 8 of 8 pass | signoff bench, commit `32ceb34` |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff mutants, commit `32ceb34` |
+| Testbench on RTL | 8 runs pass | 8 of 8 pass | `runs/015_reset_copies_scan_outputs.rst`, commit `907550e` |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `runs/015_reset_copies_scan_outputs.rst`, commit `907550e` |
 | Mutants caught, slice | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 with the slice bench (23 of 30 through the top's bench alone) | `runs/013_bank_clock_tree.rst`, commit `8ee889f` |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | signoff coverage, commit `32ceb34` |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | `runs/015_reset_copies_scan_outputs.rst`, commit `907550e` |
 | Slice utilisation | 53% | 52.9% after the tree, 53.1% routed | `runs/010_slice_routability.rst`, `runs/012_slice_route_signoff.rst` |
 | Slice outline | about 1.5:1 | 238.572 x 159.03 um core (1.50:1) | `runs/010_slice_routability.rst` |
 | Slice global route | no overflow | 0 | `runs/010_slice_routability.rst` |
@@ -96,6 +96,11 @@ Open, each with its figure in the run records and in `signoff/pending`:
   in shift mode on `fabric_rst_n`. Sign-off's port budgets at the tap inputs are
   not those of the flow's SDC, whose STA saw none of these hold misses. Routing
   every net again after the repair moved the parasitics that the repair had met.
+  Since then each through-bus column resets from its own registered copy, and the
+  functional constraints no longer check setup to the scan outputs, which nothing
+  samples in that mode. On the same routed top the new constraints leave setup at
+  -59.7 ps, the reset alone. The top has not been built from the new RTL yet
+  (`runs/015_reset_copies_scan_outputs.rst`).
 - Top slew (95 pins over 320 ps) and `fabric_clk` port skew (63.1 ps against 50).
 - Top DRC: 827 markers of M7.W.2 from the 1.542 um M7 pads of the grid's
   M6-to-M9 via stacks. `flow/pdn_top.tcl` now limits them to 3 cuts across
