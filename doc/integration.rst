@@ -238,9 +238,9 @@ the first synchronizer stage.
      - 500
      -
    * - ``scan_in``, ``scan_out``
-     - ``core_clk``
+     - Clock of the chain
      - 500
-     - 500
+     - 0 for hold only (see Scan)
    * - ``axi_``
      - ``cfg_clk``
      - 900
@@ -447,6 +447,17 @@ While ``scan_en`` is high every register output of the block carries shift data,
 ignore them in test. The chains have been checked by a zero-delay shift
 simulation only (``scripts/scan_shift.py``). No capture patterns exist yet.
 
+The scan ports serve only the tester, in scan shift at 100 MHz, where every port has
+30% of the period outside. In functional mode the chip holds ``scan_en`` and
+``test_mode`` low, and each ``scan_out`` pin then shows the last register of its
+chain changing with the functional logic. The chip must not capture ``scan_out`` on
+any clock in functional mode, for example by sending it only to the tester's pins or
+through a selection that test mode alone opens. The block's functional constraints
+therefore check no setup from the chains to ``scan_out``, and keep its hold check
+with 0 ps outside. ``scan_in`` keeps its 500 ps budget. Both are timed against the
+clock of their chain: chain 0 on ``cfg_clk``, chains 1 to 4 and 8 to 39 on
+``core_clk``, and chains 5 to 7 on ``fabric_clk``.
+
 Through bus
 -----------
 
@@ -456,7 +467,12 @@ edge k appears on ``through_out`` after edge k+2, so the bus takes three
 ``fabric_clk`` cycles pin to pin including the budgets outside. Both ports meet a
 register directly, so the framer and the fabric each see a register-to-register
 path with 550 ps outside the block. The bus is otherwise not touched, and it reads
-all zeros while ``fabric_rst_n`` holds it in reset.
+all zeros while ``fabric_rst_n`` holds it in reset. The reset passes the two-stage
+synchronizer and then a register in each column, so ``through_out`` drops to zeros
+three ``fabric_clk`` edges after the first edge that samples the pin low, and the
+bus runs again from the third edge after the first that samples it high. All three
+stages are cleared, so two more zero words follow the release before the first new
+word arrives.
 
 Blocks on each side
 ~~~~~~~~~~~~~~~~~~~

@@ -126,3 +126,12 @@ estimates.
      - n/a
      - n/a
      - die 500.364 x 431.190 um
+   * - ``016_reset_copies_scan_outputs``
+     - tcm_bank
+     - RTL and constraints only; ``signoff --only slack`` on the routed top of ``014``
+     - -59.7 at sign-off (fabric reset, before the new RTL is built)
+     - -332.8 (16 endpoints)
+     - as in ``014``
+     - not rerun
+     - not rerun
+     - three registers added in RTL
