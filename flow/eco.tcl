@@ -35,7 +35,7 @@ puts "eco: setup margin $setup_margin ps, hold margin $hold_margin ps"
 # Sign-off times one corner a session, and its port budgets count from the
 # register nearest that corner's mean arrival. With both corners loaded the
 # flow takes another register, and read the top's worst hold at the tap
-# inputs 24 ps better than sign-off on sign-off's own SPEF (runs/015). The
+# inputs 24 ps better than sign-off on sign-off's own SPEF (runs/017_flow_correlation.rst). The
 # registers that capture from input ports get that much more hold
 # uncertainty here.
 set port_hold [eco_setting port_hold_uncertainty 0]
@@ -130,9 +130,39 @@ foreach inst [$block getInsts] {
 }
 
 # Nets that reach a new or resized cell lose their wires and get new
-# guides. Every other net keeps its wires.
-set touched {}
+# guides, and so do the nets of the cells beside them in the same and the
+# neighbouring rows. With only the changed nets rerouted, the router
+# stopped on an untouched neighbour's pin that a new cell had left without
+# an access point (DRT-1231, runs/017_flow_correlation.rst). Every other
+# net keeps its wires.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $dbu)}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set neighbours {}
 foreach inst $new_cells {
+  set box [$inst getBBox]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry x_min x_max other
+      if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set touched {}
+foreach inst [concat $new_cells [dict values $neighbours]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -145,12 +175,35 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $new_cells] new or resized cells, [dict size $touched] nets routed again"
+puts "eco: [llength $new_cells] new or resized cells, [dict size $neighbours] beside them, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 set_routing_layers -signal $cfg(route,bottom_layer)-$cfg(place,max_layer) \
   -clock $cfg(place,clock_min_layer)-$cfg(place,max_layer)
-detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+# A pin left without an access point stops the router (DRT-1231). Its
+# cell's nets then lose their wires too, and routing starts again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $message -> name]} {
+    error "eco: detailed routing failed: $message"
+  }
+  set inst [$block findInst [string map {"\\" ""} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: detailed routing failed on $name, which is not in the block: $message"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $name had no access point, its nets routed again (attempt [expr {$attempt + 1}])"
+}
 
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"

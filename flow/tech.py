@@ -209,7 +209,7 @@ def main():
     # The rules' extraction leaves cuts at 0 ohm, which the flow's own
     # extraction and estimates then follow. A stack of V1 to V3 on every pin
     # costs about 50 ohm, which put the routed slice's worst path 84 ps
-    # short of what the same session read with them (runs/015).
+    # short of what the same session read with them (runs/017_flow_correlation.rst).
     vias = via_resistance(platform / "setRC.tcl")
 
     # Signal estimates average M2 to M5, where a block's nets run. Clock
