@@ -32,16 +32,37 @@ set hold_margin [eco_setting hold_margin 10]
 set_max_transition [eco_setting max_transition 280] [current_design]
 puts "eco: setup margin $setup_margin ps, hold margin $hold_margin ps"
 
+# The functional SDC leaves the reset pins out of hold, and the flow reads
+# only that SDC. Scan shift times them into their synchronisers with 0 ps
+# at the clock's mean arrival, which the top missed by 57.2 ps at FF on
+# fabric_rst_n (runs/014_bank_route_signoff.rst). The pins listed in the
+# level's [eco] shift_reset_inputs get that budget here.
+set reset_ports {}
+foreach {port clock} [eco_setting shift_reset_inputs {}] {
+  unset_path_exceptions -hold -from [get_ports $port]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+  lappend reset_ports $port
+}
+
 # Sign-off times one corner a session, and its port budgets count from the
 # register nearest that corner's mean arrival. With both corners loaded the
 # flow takes another register, and read the top's worst hold at the tap
-# inputs 24 ps better than sign-off on sign-off's own SPEF (runs/017_flow_correlation.rst). The
-# registers that capture from input ports get that much more hold
-# uncertainty here.
+# inputs 24 ps better than sign-off on sign-off's own SPEF
+# (runs/017_flow_correlation.rst). The registers that capture from input
+# ports get that much more hold uncertainty here.
 set port_hold [eco_setting port_hold_uncertainty 0]
 if {$port_hold > 0} {
   set capture_cells {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 1000000 \
+  # scan and test inputs are held at sign-off, and resets false unless listed above
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name ne $cfg(scan,enable) && $name ne "test_mode" && ![string match scan_in* $name]
+        && (![string match *rst_n $name] || $name in $reset_ports)} {
+      lappend inputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 1000000 \
       -endpoint_path_count 1 -slack_max 1e6] {
     dict set capture_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
   }
@@ -129,99 +150,47 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets that reach a new or resized cell lose their wires and get new
-# guides, and so do the nets of the cells beside them in the same and the
-# neighbouring rows. With only the changed nets rerouted, the router
-# stopped on an untouched neighbour's pin that a new cell had left without
-# an access point (DRT-1231, runs/017_flow_correlation.rst). Every other
-# net keeps its wires.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(1.0 * $dbu)}]
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbours {}
+# Every net is routed again from its guides, with the fill back in place
+# first, since its decaps carry M1 shapes. Routing only the changed nets and
+# the nets beside them stopped on an untouched flop's scan enable pin, left
+# without an access point among the kept wires (DRT-1231), on both tries
+# (runs/017_flow_correlation.rst).
+set touched 0
 foreach inst $new_cells {
-  set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach entry [dict get $rows $y] {
-      lassign $entry x_min x_max other
-      if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} {
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
-}
-set touched {}
-foreach inst [concat $new_cells [dict values $neighbours]] {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+    if {[$iterm getNet] ne "NULL"} {
+      incr touched
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $new_cells] new or resized cells, [dict size $neighbours] beside them, [dict size $touched] nets routed again"
+puts "eco: [llength $new_cells] new or resized cells with $touched connected pins"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
-set_routing_layers -signal $cfg(route,bottom_layer)-$cfg(place,max_layer) \
-  -clock $cfg(place,clock_min_layer)-$cfg(place,max_layer)
-# A pin left without an access point stops the router (DRT-1231). Its
-# cell's nets then lose their wires too, and routing starts again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
-    break
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $message -> name]} {
-    error "eco: detailed routing failed: $message"
-  }
-  set inst [$block findInst [string map {"\\" ""} $name]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst $name]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: detailed routing failed on $name, which is not in the block: $message"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: $name had no access point, its nets routed again (attempt [expr {$attempt + 1}])"
 }
+puts "eco: wires of $destroyed nets removed"
 
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
-}
-
-# Fill goes in after routing, without decaps, whose M1 shapes the router
-# has not seen: the rows are full again for the DRC deck.
 set fill_cells {}
 foreach cell $tech(fill_cells) {
-  if {![string match DECAP* $cell]} {
-    foreach vt {L R SL} {
-      lappend fill_cells [regsub {_L$} $cell _$vt]
-    }
+  foreach vt {L R SL} {
+    lappend fill_cells [regsub {_L$} $cell _$vt]
   }
 }
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+set_routing_layers -signal $cfg(route,bottom_layer)-$cfg(place,max_layer) \
+  -clock $cfg(place,clock_min_layer)-$cfg(place,max_layer)
+detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
 report_design_area
 write_db $build/eco.odb
