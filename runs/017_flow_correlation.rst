@@ -120,14 +120,31 @@ fresh copy of the routed database.
 
 On the routed top of ``014`` the new ECO (20 / 10 ps margins, 32 ps at the
 input captures) added 3,551 hold buffers and routed again the 6,528 nets of
-the 3,815 new or resized cells. Detailed routing stopped 6 minutes in::
+the 3,815 new or resized cells, keeping every other wire. Detailed routing
+stopped 6 minutes in::
 
     [ERROR DRT-1231] Pin u_second_engine.holding\[134\]_reg/SE does not have access point
 
-an untouched flop beside a new buffer. The nets of the cells beside every new
-cell, in its own row and the rows above and below, are now routed again too
-(15,435 nets on the same top), and a pin that still has no access point gets
-its cell's nets routed again, at most twice.
+an untouched flop whose scan enable net had gained hold buffers. Routing the
+nets of every cell beside a new one as well (15,435 nets) stopped on the same
+pin. The ECO therefore routes every net again from its guides, as it did in
+``014``, where the top converged to 0 violations in ten passes; the fill goes
+back before routing. The hold uncertainty at the input captures now leaves
+out the scan enable, test mode and scan inputs, which sign-off holds by case
+analysis, and so reaches 1,790 registers instead of 1,800 with their scan
+enables.
+
+Reset pins in shift mode
+------------------------
+
+The functional SDC leaves the reset pins out of hold, and the flow reads only
+that SDC, so the top's -57.2 ps at FF on ``fabric_rst_n`` in shift mode
+(``014``) was never seen by a repair. The ECO session now lifts the hold
+exception of the top's three reset pins and gives them shift mode's budget
+(0 ps at the clock's mean arrival, ``[eco] shift_reset_inputs``). On the
+routed top of ``014`` it then reads -30.8 ps at ``fabric_rst_n``'s
+synchroniser and -32.8 ps at the tap inputs (32 ps uncertainty included),
+against -57.2 and -36.8 ps at sign-off.
 
 Not checked
 -----------
