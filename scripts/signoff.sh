@@ -43,6 +43,10 @@ for level in tcm_slice tcm_bank; do
   done
 done
 
+# the views that chip integration receives, read back as the chip reads them
+step handoff make NUM_THREADS="$threads" handoff
+step handoff_check make NUM_THREADS="$threads" handoff-check
+
 step slice_scan python3 scripts/scan_shift.py tcm_slice build/tcm_slice/final.v --work build/scan_sim/tcm_slice
 step bank_scan python3 scripts/scan_shift.py tcm_bank build/tcm_bank/final.v build/tcm_slice/final.v \
   --work build/scan_sim/tcm_bank
