@@ -61,7 +61,9 @@
       "+test=envelope",
       "+test=levels",
       "+test=snapshot",
-      "+test=through"
+      "+test=through",
+      "+test=short_frames",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

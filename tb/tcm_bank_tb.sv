@@ -1352,6 +1352,312 @@ module tcm_bank_tb;
     read_check(REG_ID, BLOCK_ID, '1, OKAY);
   endtask
 
+  // Short frames: each frame start comes 121 words after the last, so every
+  // frame is cut just after its row 2 overhead. With start lane 6, row 2
+  // starts at lane 22 of word 119 and runs into word 120.
+  localparam int SHORT_LANE   = 6;
+  localparam int SHORT_WORDS  = 121;
+  localparam int SHORT_FRAMES = 12;
+
+  // row 2 columns of TCM4 to TCM6, counted from 1
+  localparam int TCM4_BIP   = 12;
+  localparam int TCM4_THIRD = 13;
+  localparam int TCM5_BIP   = 9;
+  localparam int TCM5_THIRD = 10;
+  localparam int TCM6_BIP   = 6;
+  localparam int TCM6_THIRD = 7;
+
+  // Filters of a level that keeps receiving STAT 001 with BDI 0 and no BIAE:
+  // STAT last 1, repeat 2, accepted 1 and known, BDI repeat 4, BIAE repeat 2
+  localparam logic [63:0] SETTLED_FILTERS = (64'd1 << 36) | (64'd2 << 39) | (64'd1 << 41) | (64'd1 << 44)
+                                          | (64'd4 << 46) | (64'd2 << 51);
+
+  logic [7:0] short_bip [4][SHORT_FRAMES + 1];
+  logic [7:0] short_tcm4_bip [4];
+  logic [7:0] short_tcm5_bip [4];
+  logic [7:0] short_tcm6_bip [4];
+  logic [7:0] short_tcm5_third [4];
+  int         short_near5 [4];
+  int         short_near6 [4];
+  int         short_far5 [4];
+
+  function automatic logic [18:0] level_address(input int slice, input int channel, input int macro, input int word);
+    return 19'(32'h24000 + 32'h8000 * slice + 64 * channel + 16 * macro + 4 * word);
+  endfunction
+
+  function automatic logic [18:0] running_address(input int slice, input int channel, input int word);
+    return 19'(32'h21000 + 32'h8000 * slice + 16 * channel + 4 * word);
+  endfunction
+
+  function automatic logic [18:0] defect_address(input int slice, input int channel, input int word);
+    return 19'(32'h22000 + 32'h8000 * slice + 8 * channel + 4 * word);
+  endfunction
+
+  function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
+    logic [15:0] value;
+    value = crc ^ {data, 8'h00};
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      value = value[15] ? {value[14:0], 1'b0} ^ 16'h1021 : {value[14:0], 1'b0};
+    return value;
+  endfunction
+
+  task automatic short_start(input int tap);
+    for (int frame = 0; frame <= SHORT_FRAMES; frame++)
+      short_bip[tap][frame] = '0;
+    short_near5[tap] = 0;
+    short_near6[tap] = 0;
+    short_far5[tap] = 0;
+  endtask
+
+  // Overhead of one frame: from frame 3 on TCM4 gets the right BIP-8, TCM5 a
+  // wrong one every frame and TCM6 a wrong one in odd frames. TCM5 gets a
+  // random BEI of 0 to 9.
+  task automatic short_overhead(input int tap, input int frame);
+    logic [3:0] bei;
+    if (frame >= 3) begin
+      short_tcm4_bip[tap] = short_bip[tap][frame - 2];
+      short_tcm5_bip[tap] = short_bip[tap][frame - 2] ^ 8'($urandom_range(1, 255));
+      short_tcm6_bip[tap] = short_bip[tap][frame - 2] ^ (frame % 2 == 1 ? 8'($urandom_range(1, 255)) : 8'h00);
+      short_near5[tap]++;
+      if (frame % 2 == 1)
+        short_near6[tap]++;
+    end else begin
+      short_tcm4_bip[tap] = 8'($urandom);
+      short_tcm5_bip[tap] = 8'($urandom);
+      short_tcm6_bip[tap] = 8'($urandom);
+    end
+    bei = 4'($urandom_range(9));
+    if (bei >= 1 && bei <= 8)
+      short_far5[tap]++;
+    short_tcm5_third[tap] = {bei, 4'b0001};
+  endtask
+
+  // One word of a short frame on a tap. Bytes beyond the overhead are random
+  // and go into the BIP-8 of their frame; the lanes below the start lane of
+  // a frame start word close the frame before.
+  task automatic short_word(input int tap, input int channel, input int frame, input int word);
+    logic [255:0] data;
+    logic [7:0]   value;
+    int           position;
+    int           row;
+    int           column;
+    for (int lane = 0; lane < 32; lane++) begin
+      value = 8'($urandom);
+      position = 32 * word + lane - SHORT_LANE;
+      if (position < 0) begin
+        if (frame > 1)
+          short_bip[tap][frame - 1] ^= value;
+      end else begin
+        row = position / ROW_BYTES;
+        column = position % ROW_BYTES + 1;
+        if (column > 14) begin
+          short_bip[tap][frame] ^= value;
+        end else if (row == 1) begin
+          case (column)
+            TCM4_BIP: value = short_tcm4_bip[tap];
+            TCM4_THIRD: value = 8'h01;
+            TCM5_BIP: value = short_tcm5_bip[tap];
+            TCM5_THIRD: value = short_tcm5_third[tap];
+            TCM6_BIP: value = short_tcm6_bip[tap];
+            TCM6_THIRD: value = 8'h01;
+            default: value = 8'h00;
+          endcase
+        end else begin
+          value = 8'h00;
+        end
+      end
+      data[8 * lane +: 8] = value;
+    end
+    tap_valid[tap] <= 1'b1;
+    tap_channel[tap] <= 8'(channel);
+    tap_data[tap] <= data;
+    tap_sof[tap] <= word == 0;
+    tap_sof_lane[tap] <= 5'(SHORT_LANE);
+  endtask
+
+  // TCM4 to TCM6 monitored, dTIM off
+  task automatic short_monitor(input int slice, input int channel);
+    write_check(expected_address(slice, channel, 3), 32'h0070_0000, 4'b0100, OKAY);
+    read_check(expected_address(slice, channel, 3), 32'h0070_0000, '1, OKAY);
+  endtask
+
+  // level state of TCM4 to TCM6 and the DM half, which only the PM&TCM byte
+  // has touched (primed, no toggle)
+  task automatic short_check(input int slice, input int channel, input int near5, input int far5, input int near6);
+    logic [63:0] tcm4;
+    logic [63:0] tcm5;
+    logic [63:0] tcm6;
+    int          errors_before;
+    errors_before = errors;
+    tcm4 = SETTLED_FILTERS;
+    tcm5 = SETTLED_FILTERS | 64'(near5) | (64'(far5) << 18);
+    tcm6 = SETTLED_FILTERS | 64'(near6);
+    read_check(level_address(slice, channel, 2, 0), tcm4[31:0], '1, OKAY);
+    read_check(level_address(slice, channel, 2, 1), tcm4[63:32], '1, OKAY);
+    read_check(level_address(slice, channel, 2, 2), tcm5[31:0], '1, OKAY);
+    read_check(level_address(slice, channel, 2, 3), tcm5[63:32], '1, OKAY);
+    read_check(level_address(slice, channel, 3, 0), tcm6[31:0], '1, OKAY);
+    read_check(level_address(slice, channel, 3, 1), tcm6[63:32], '1, OKAY);
+    read_check(level_address(slice, channel, 3, 2), '0, '1, OKAY);
+    read_check(level_address(slice, channel, 3, 3), 32'h8000_0000, '1, OKAY);
+    if (errors != errors_before)
+      $display("slice %0d channel %0d: expected near-end TCM5 %0d, TCM6 %0d, far-end TCM5 %0d", slice, channel,
+               near5, near6, far5);
+  endtask
+
+  // One channel on every tap, in short frames that realign the channel at
+  // each frame start and never reach row 3
+  task automatic run_short_frames();
+    int           channel [4];
+    logic [255:0] entry;
+    logic [255:0] expected_entry;
+    logic [15:0]  signature;
+    watchdog_limit = 40000;
+    poll(REG_STATUS, 1, 1, 3000);
+
+    for (int tap = 0; tap < 4; tap++) begin
+      channel[tap] = 64 * tap + $urandom_range(63);
+      short_start(tap);
+      short_monitor(tap, channel[tap]);
+    end
+
+    for (int frame = 1; frame <= SHORT_FRAMES; frame++) begin
+      for (int tap = 0; tap < 4; tap++)
+        short_overhead(tap, frame);
+      for (int word = 0; word < SHORT_WORDS; word++) begin
+        core_step();
+        for (int tap = 0; tap < 4; tap++)
+          short_word(tap, channel[tap], frame, word);
+      end
+      if (frame == 5) begin
+        core_step();
+        drive_idle_taps();
+        core_cycles(20);
+        for (int slice = 0; slice < 4; slice++)
+          short_check(slice, channel[slice], short_near5[slice], short_far5[slice], short_near6[slice]);
+      end
+    end
+    core_step();
+    drive_idle_taps();
+    core_cycles(20);
+    for (int slice = 0; slice < 4; slice++) begin
+      short_check(slice, channel[slice], short_near5[slice], short_far5[slice], short_near6[slice]);
+      $display("slice %0d channel %0d: %0d short frames, near-end TCM5 %0d, TCM6 %0d, far-end TCM5 %0d", slice,
+               channel[slice], SHORT_FRAMES, short_near5[slice], short_near6[slice], short_far5[slice]);
+    end
+
+    // TTI bytes and MFAS are zero, so every frame restarts the signatures
+    signature = crc16_byte(16'hFFFF, 8'h00);
+    for (int slice = 0; slice < 4; slice++) begin
+      read_check(running_address(slice, channel[slice], 2), {signature, signature}, '1, OKAY);
+      read_check(running_address(slice, channel[slice], 3), {16'h0000, signature}, '1, OKAY);
+      read_check(defect_address(slice, channel[slice], 1), '0, '1, OKAY);
+    end
+
+    // one second moves the counts, and only the filters stay
+    write_check(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
+    pulse_tick();
+    wait_move_done(20000);
+    for (int slice = 0; slice < 4; slice++) begin
+      read_entry(snapshot_address(slice, channel[slice], 0), entry);
+      expected_entry = '0;
+      expected_entry[36 * 5 +: 18] = 18'(short_near5[slice]);
+      expected_entry[36 * 5 + 18 +: 18] = 18'(short_far5[slice]);
+      expected_entry[36 * 6 +: 18] = 18'(short_near6[slice]);
+      expected_entry[252] = 1'b1;
+      if (entry !== expected_entry)
+        fail($sformatf("snapshot of slice %0d channel %0d: %h, expected %h", slice, channel[slice], entry,
+                       expected_entry));
+      short_check(slice, channel[slice], 0, 0, 0);
+    end
+  endtask
+
+  // Test mode with scan_en low: the reset pins act at the first edge that
+  // samples them and every clock gate is open.
+  task automatic run_test_mode();
+    logic [31:0] values [16];
+    int          channel;
+    int          seen;
+    string       mode_name;
+    logic [31:0] data;
+    watchdog_limit = 60000;
+    poll(REG_STATUS, 1, 1, 3000);
+
+    // A core reset of one edge during traffic, with the cfg_clk domain held
+    // in reset so that no request can cross. The pulse sweeps over the
+    // cycles in which the word with the row 2 overhead is in the slice, and
+    // every walk must leave the expected words of channels 0 to 15 zero.
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int index = 0; index < 16; index++) begin
+        values[index] = $urandom | 32'h1;
+        write_check(expected_address(0, index, 0), values[index], 4'hF, OKAY);
+      end
+      read_check(expected_address(0, 3, 0), values[3], '1, OKAY);
+      channel = 16 + $urandom_range(200);
+      short_start(0);
+      short_overhead(0, 1);
+      core_step();
+      test_mode = 1'b1;
+      cfg_rst_n = 1'b0;
+      for (int step = 0; step < SHORT_WORDS + 16; step++) begin
+        core_step();
+        if (step < SHORT_WORDS)
+          short_word(0, channel, 1, step);
+        else
+          drive_idle_taps();
+        core_rst_n = step != 117 + offset;
+      end
+      test_mode = 1'b0;
+      repeat (8) cfg_step();
+      cfg_rst_n = 1'b1;
+      poll(REG_STATUS, 1, 1, 3000);
+      for (int index = 0; index < 16; index++)
+        read_check(expected_address(0, index, 0), '0, '1, OKAY);
+    end
+
+    // Queue entries are clock-gated flop banks, so in test mode they load on
+    // every edge and an event is overwritten before the level engine takes
+    // it. A channel that gets far-end errors in test mode must therefore not
+    // show all of them, while the same traffic in functional mode counts each.
+    channel = 16 + $urandom_range(200);
+    for (int mode = 0; mode < 2; mode++) begin
+      short_start(0);
+      short_monitor(0, channel);
+      core_step();
+      test_mode = mode == 1;
+      mode_name = mode == 1 ? "test" : "functional";
+      for (int frame = 1; frame <= 6; frame++) begin
+        short_overhead(0, frame);
+        for (int word = 0; word < SHORT_WORDS; word++) begin
+          core_step();
+          short_word(0, channel, frame, word);
+        end
+      end
+      core_step();
+      drive_idle_taps();
+      core_cycles(20);
+      test_mode = 1'b0;
+      read_value(level_address(0, channel, 2, 2), data);
+      seen = int'(data[31:18]);
+      read_value(level_address(0, channel, 2, 3), data);
+      seen += int'(data[3:0]) << 14;
+      if (mode == 0 && seen != short_far5[0])
+        fail($sformatf("functional mode: far-end TCM5 count %0d, expected %0d", seen, short_far5[0]));
+      if (mode == 1 && seen == short_far5[0])
+        fail($sformatf("test mode: all %0d far-end errors counted as in functional mode, so the gates stayed shut",
+                       seen));
+      $display("far-end TCM5 count in %s mode: %0d of %0d", mode_name, seen, short_far5[0]);
+
+      // a functional core reset puts every slice back in order
+      core_step();
+      core_rst_n = 1'b0;
+      core_cycles(16);
+      core_rst_n = 1'b1;
+      poll(REG_STATUS, 1, 1, 3000);
+      read_check(level_address(0, channel, 2, 2), '0, '1, OKAY);
+    end
+  endtask
+
   // reset of every domain at the start of a run
   task automatic initial_reset();
     core_rst_n = 1'b0;
@@ -1455,6 +1761,8 @@ module tcm_bank_tb;
       "reset_min": run_reset_min();
       "crossing": run_crossing();
       "through": run_through();
+      "short_frames": run_short_frames();
+      "test_mode": run_test_mode();
       default: fail("unknown test");
     endcase
 
