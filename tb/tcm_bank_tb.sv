@@ -1575,7 +1575,7 @@ module tcm_bank_tb;
   // Test mode with scan_en low: the reset pins act at the first edge that
   // samples them and every clock gate is open.
   task automatic run_test_mode();
-    logic [31:0] values [16];
+    logic [31:0] values [8];
     int          channel;
     int          seen;
     string       mode_name;
@@ -1585,10 +1585,11 @@ module tcm_bank_tb;
 
     // A core reset of one edge during traffic, with the cfg_clk domain held
     // in reset so that no request can cross. The pulse sweeps over the
-    // cycles in which the word with the row 2 overhead is in the slice, and
-    // every walk must leave the expected words of channels 0 to 15 zero.
-    for (int offset = 0; offset < 10; offset++) begin
-      for (int index = 0; index < 16; index++) begin
+    // cycles in which the two words with the row 2 overhead are inside the
+    // block, and every walk must leave the expected words of channels 0 to 7
+    // zero.
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int index = 0; index < 8; index++) begin
         values[index] = $urandom | 32'h1;
         write_check(expected_address(0, index, 0), values[index], 4'hF, OKAY);
       end
@@ -1605,13 +1606,13 @@ module tcm_bank_tb;
           short_word(0, channel, 1, step);
         else
           drive_idle_taps();
-        core_rst_n = step != 117 + offset;
+        core_rst_n = step != SHORT_WORDS - 2 + offset;
       end
       test_mode = 1'b0;
       repeat (8) cfg_step();
       cfg_rst_n = 1'b1;
       poll(REG_STATUS, 1, 1, 3000);
-      for (int index = 0; index < 16; index++)
+      for (int index = 0; index < 8; index++)
         read_check(expected_address(0, index, 0), '0, '1, OKAY);
     end
 
