@@ -117,3 +117,12 @@ estimates.
      - 0
      - routing 1, then 0 after the ECO; sign-off DRC 827 markers of M7.W.2
      - 82.4% of the free spine, 33,393 logic cells after the ECO
+   * - ``015_slice_mutants_release``
+     - tcm_slice, tcm_bank
+     - RTL bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice 26 of 30 mutants through the top's bench, top 28 of 30

@@ -32,10 +32,10 @@ Figures come from the run records in `runs/` and the commit named there.
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | Tap throughput | 1,024 Gb/s | 1,024 Gb/s (`FIGURE tap_gbps`) | signoff bench, commit `32ceb34` |
-| Testbench on RTL | 8 runs pass | 8 of 8 pass | signoff bench, commit `32ceb34` |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff mutants, commit `32ceb34` |
-| Mutants caught, slice | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 with the slice bench (23 of 30 through the top's bench alone) | `runs/013_bank_clock_tree.rst`, commit `8ee889f` |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | signoff coverage, commit `32ceb34` |
+| Testbench on RTL | every run passes | 10 of 10 pass | `runs/015_slice_mutants_release.rst`, commit `85d349c` |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `runs/015_slice_mutants_release.rst`, commit `85d349c` |
+| Mutants caught, slice | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 through the top's bench, which a release counts (28 of 30 with the slice bench) | `runs/015_slice_mutants_release.rst`, commit `85d349c` |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | `runs/015_slice_mutants_release.rst`, commit `85d349c` |
 | Slice utilisation | 53% | 52.9% after the tree, 53.1% routed | `runs/010_slice_routability.rst`, `runs/012_slice_route_signoff.rst` |
 | Slice outline | about 1.5:1 | 238.572 x 159.03 um core (1.50:1) | `runs/010_slice_routability.rst` |
 | Slice global route | no overflow | 0 | `runs/010_slice_routability.rst` |
@@ -110,13 +110,13 @@ Open, each with its figure in the run records and in `signoff/pending`:
 - The estimates' unit capacitance on M3 to M7 (up to 57.9% over extraction at the
   top, 55.5% at the slice) and the stage margins (slice up to 71.6 ps
   optimistic; top within the bound except placement in shift mode).
-- Slice-level mutants: 26 of 30 with the slice's own bench (bar 85%), but a
-  release counts only the design's bench, through which the slice reaches 23 of
-  30. The survivors need test mode, a reset shorter than specified or about a
-  million cycles. At the top, 28 of 30 and 19 of 20 pass;
-  the survivors there are the context register file's read enable stuck at 1 and
-  bit 19 of a slice's dropped-event count stuck at 0 (the bench never drops 2^19
-  events).
+- The testbench's ten runs take about 40 s together, which is the most that the
+  sign-off command advises, because gate-level simulation and mutants repeat
+  them. The `envelope` run is 44% of it. Two carries of the slice's error
+  counters are therefore not reached through the top. TCM5's near-end count at
+  1,024 needs 123,000 cycles of one tap and is reached by the slice bench, and
+  TCM1's far-end count at 4,033 needs 968,000 and is reached only by the lane
+  bench (`runs/015_slice_mutants_release.rst`).
 - The slice is 64,762 cells against the planned 22,000 and the limits' setting of
   44,000, because the 144-entry event queue that the rated aligned burst needs is
   held in flops with a select in front of each. The block comes to about 290,000
