@@ -1433,8 +1433,8 @@ module tcm_bank_tb;
   endtask
 
   // One word of a short frame on a tap. Bytes beyond the overhead are random
-  // and go into the BIP-8 of their frame; the lanes below the start lane of
-  // a frame start word close the frame before.
+  // and go into the BIP-8 of their frame. The lanes below the start lane of a
+  // frame start word close the frame before.
   task automatic short_word(input int tap, input int channel, input int frame, input int word);
     logic [255:0] data;
     logic [7:0]   value;
