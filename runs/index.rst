@@ -135,3 +135,12 @@ estimates.
      - not rerun
      - not rerun
      - three registers added in RTL
+   * - ``018_slice_mutants_release``
+     - tcm_slice, tcm_bank
+     - RTL bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice 26 of 30 mutants through the top's bench, top 28 of 30
