@@ -135,6 +135,15 @@ estimates.
      - not rerun
      - not rerun
      - three registers added in RTL
+   * - ``017_flow_correlation``
+     - both
+     - experiments on the databases of ``012`` and ``014``
+     - slice -68.28 on sign-off's SPEF in the flow's session (sign-off -68.3); top -63.8 at route with via resistances
+     - n/a
+     - slice -14.39 at FF on sign-off's SPEF; top -41.3 at FF
+     - n/a
+     - ECO routing of changed nets only stopped on DRT-1231
+     - n/a
    * - ``018_slice_mutants_release``
      - tcm_slice, tcm_bank
      - RTL bench and mutants
