@@ -26,9 +26,14 @@ name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.500]
 
-# Scan outputs have no functional budget: nothing on the chip samples them
-# in functional mode, so the functional SDC checks only their hold. They
-# are timed against the tester in shift mode.
+# Scan outputs keep the 500 ps that the functional SDC writes, so that the
+# budget stands as written. Nothing on the chip samples them in functional
+# mode, so the SDC leaves their setup out there and checks only their hold.
+# They are timed against the tester in shift mode.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
 
 [[macro]]
 name = "tcm_slice"
