@@ -29,10 +29,11 @@ STAGE_SECTIONS_cts = design place scan cts macros
 STAGE_SECTIONS_groute = design place scan route
 STAGE_SECTIONS_route = design place scan route
 STAGE_SECTIONS_eco = design place scan route eco
+STAGE_SECTIONS_eco_vt = design place scan eco_vt
 STAGE_SECTIONS_final = design place scan
 STAGE_SECTIONS_report = design place scan
 STAGE_SECTIONS_views = design place scan
-STAGES = floorplan pdn scan place cts groute route eco final report views
+STAGES = floorplan pdn scan place cts groute route eco eco_vt final report views
 stage_settings = $(BUILD_DIR)/settings/$(1).tcl
 RTL = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.rtl_files)
 SDC_FUNC = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.sdc_func)
@@ -64,7 +65,7 @@ COMMON = $(COMMON_KIT) $(TECH_TIMING)
 VIEWS_STAGE ?= place
 VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(BUILD_DIR)/views/$(LEVEL)$(suffix))
 
-.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco final gds report check views partition-views signoff clean clean-level
+.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco eco_vt final gds report check views partition-views signoff clean clean-level
 all: report check
 
 # technology set-up, common to every level
@@ -134,12 +135,19 @@ route: groute
 # changed nets only. The extraction runs in a session of its own, since it
 # rewrites the wires that it measures.
 ECO_LEVELS = tcm_slice tcm_bank
-FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
+FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco_vt,route)
 
 eco: route
 	@$(STAMP)/eco --in flow/extract.tcl flow/eco.tcl $(COMMON) $(call stage_settings,eco) $(SDC_FUNC) $(BUILD_DIR)/route.odb \
 	  --out $(BUILD_DIR)/eco.odb --log $(BUILD_DIR)/logs/eco.log \
 	  -- sh -c 'STAGE=route $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco.tcl'
+
+# Setup ECO without new wires: faster Vt of the same footprint on the
+# failing paths of the ECO's routed database, timed on its own extraction
+eco_vt: eco
+	@$(STAMP)/eco_vt --in flow/extract.tcl flow/eco_vt.tcl $(COMMON) $(call stage_settings,eco_vt) $(SDC_FUNC) $(BUILD_DIR)/eco.odb \
+	  --out $(BUILD_DIR)/eco_vt.odb --log $(BUILD_DIR)/logs/eco_vt.log \
+	  -- sh -c 'STAGE=eco $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco_vt.tcl'
 
 final: $(FINAL_FROM)
 	@$(STAMP)/final --in flow/finish.tcl $(COMMON) $(call stage_settings,final) $(SDC_FUNC) $(BUILD_DIR)/$(FINAL_FROM).odb \
