@@ -49,12 +49,14 @@ CLOCK_INVERTERS = ["CKINVDCx8", "CKINVDCx10", "CKINVDCx12", "CKINVDCx16", "CKINV
 CLOCK_ROOT_BUFFER = "BUFx24"
 
 # Setup and hold margins (ps) for repair at each stage. Placement repairs
-# setup only. They shrink stage by stage as the estimates approach
-# extraction, and are set so that no stage reads more than 20 ps better
-# than sign-off, margin included.
+# setup only. Each setup margin keeps its stage's WNS, margin deducted, no
+# more than 20 ps better than sign-off. On the slice of
+# runs/019_slice_closure.rst, with 40 / 30 / 20 ps, placement read 28.5 ps
+# and the clock tree 25.3 ps better than sign-off and global route 13.2 ps,
+# so placement and the clock tree take 10 ps more.
 MARGINS = {
-    "place": {"setup": 40, "hold": 0},
-    "cts": {"setup": 30, "hold": 15},
+    "place": {"setup": 50, "hold": 0},
+    "cts": {"setup": 40, "hold": 15},
     "grt": {"setup": 20, "hold": 12},
 }
 

@@ -123,11 +123,48 @@ vertical wiring over the north half.
 
 .. image:: img/tcm_slice_final_019.png
 
+The run's verdict line::
+
+    SIGNOFF FAIL tcm_slice (not signed off): 25 passed; failed: clocks; open: slack, electrical
+
+``clocks`` failed only on its pending row (``nothing fails under the pending
+row tcm_slice:clocks: remove the row``): port skew and clock slew pass, and
+the row is gone. Mutants (2 of 2 items), gate-level simulation (20 of 20),
+DRC, LVS and IR drop pass. The 15 figures went into ``runs/signoff.csv``.
+
+Clock report (``clock_report.tcl``), register clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Least
+     - Mean
+     - Most
+   * - SS (max arrival)
+     - 346.9 ps
+     - 379.6 ps
+     - 427.8 ps
+   * - FF (min arrival)
+     - 181.1 ps
+     - 200.9 ps
+     - 244.6 ps
+
+Stage margins (``stage_margin.py``, margins 40 / 30 / 20 ps)::
+
+    stage    mode         WNS  margin       net  sign-off  optimism  verdict
+    place    func        44.3      40       4.3     -24.2     +28.5  FAIL
+    place    shift     6443.3      40    6403.3    6414.1     -10.8  pass
+    cts      both        31.1      30       1.1     -24.2     +25.3  FAIL
+    groute   both         9.0      20     -11.0     -24.2     +13.2  pass
+
+They were +70.7, +71.6 and +38.1 ps in ``012``. The technology set-up now gives
+placement 50 ps and the clock tree 40 ps; no build has used them yet.
+
 Not run or still open
 ---------------------
 
-* Stage margins against this sign-off run, and the clock report, are in the
-  section added once the run had ended.
 * Slew on 9 pins and setup on 2 endpoints stay in ``signoff/pending``.
 * M5's unit C is 5.2% above extraction. The calibration is not repeated in
   this run, since it would rerun every stage from placement.
+* The new stage margins are untested.
