@@ -53,12 +53,15 @@ foreach {port clock} [eco_setting shift_reset_inputs {}] {
 set port_hold [eco_setting port_hold_uncertainty 0]
 if {$port_hold > 0} {
   set capture_cells {}
-  # scan and test inputs are held at sign-off, and resets false unless listed above
+  # Scan and test inputs are held at sign-off. The reset pins reach every
+  # register behind the test-mode bypass, and with them in the list the
+  # uncertainty reached the shift paths of thousands of registers, which
+  # took hold repair past its buffer limit (RSZ-0060, runs/020_bank_closure.rst).
   set inputs {}
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
     if {$name ne $cfg(scan,enable) && $name ne "test_mode" && ![string match scan_in* $name]
-        && (![string match *rst_n $name] || $name in $reset_ports)} {
+        && ![string match *rst_n $name]} {
       lappend inputs $port
     }
   }
