@@ -153,3 +153,21 @@ estimates.
      - n/a
      - n/a
      - slice 26 of 30 mutants through the top's bench, top 28 of 30
+   * - ``019_slice_closure``
+     - tcm_slice
+     - GDS, views and ``signoff run``
+     - +9.0 at global route; -24.2 at sign-off (2 endpoints)
+     - -28.6
+     - pass at sign-off (+6.7 FF in the flow)
+     - 0
+     - routing 0; sign-off DRC pass
+     - 53.4%, die 39,676 um2
+   * - ``020_bank_closure``
+     - tcm_bank
+     - ECO routing (record names the stage reached)
+     - -106.9 at global route, -134.1 routed (slice scan inputs, flow only)
+     - -816.3 routed
+     - +14.6 / -11.0 routed, +5.9 after the ECO's repair
+     - 0
+     - routing 0 before the ECO
+     - die 500.364 x 431.190 um
