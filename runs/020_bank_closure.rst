@@ -65,4 +65,30 @@ uncertainty. The second attempt met hold (+5.9 ps against its 10 ps margin,
 6,805 hold buffers, 470 slew buffers) and left setup at -71.0 ps on the slice
 scan inputs.
 
-RESULTS_PLACEHOLDER
+The ECO's detailed routing, every net again from its guides, converged far
+more slowly than in ``014`` (where ten passes reached 0 with 2,060 hold
+buffers). With 6,805 hold buffers, mostly on the reset pins' paths through the
+test-mode bypass, it read::
+
+    pass   0      1      2      3      4      5     6     7     8     9    10    11
+    viol 24288   7749   7290   2412   1547   1236   896   719   527   447   389   256
+
+after 55 minutes. It was stopped there, with the session's time, so the rebuilt
+top has no ECO database, final database, GDS or sign-off run.
+
+Next
+----
+
+* The reset pins' shift-mode hold is met with thousands of buffers on paths
+  behind the bypass. A hold buffer on each reset pin's own net, ahead of its
+  fan-out, would meet it with a few.
+* The top's sign-off, flat timing, scan shift and correlation scripts then run
+  on the rebuilt top; ``signoff/pending`` keeps the figures of ``014`` until
+  they do.
+
+Not run
+-------
+
+ECO routing to the end, the Vt ECO, final, GDS, ``signoff run``, flat timing,
+scan shift, RC correlation, stage margins and the hand-off views on this top.
+

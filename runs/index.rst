@@ -164,7 +164,7 @@ estimates.
      - 53.4%, die 39,676 um2
    * - ``020_bank_closure``
      - tcm_bank
-     - ECO routing (record names the stage reached)
+     - ECO detailed routing, stopped at 256 violations after 12 passes
      - -106.9 at global route, -134.1 routed (slice scan inputs, flow only)
      - -816.3 routed
      - +14.6 / -11.0 routed, +5.9 after the ECO's repair

@@ -38,7 +38,7 @@ commit.
 | Slice SLVT share | at most 28% | 4.4% | `runs/019_slice_closure.rst` |
 | Slice clock insertion, SS / FF | reported | 346.9 to 427.8 ps / 181.1 to 244.6 ps | `runs/019_slice_closure.rst` |
 | Top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations (37 min) | `runs/020_bank_closure.rst` |
-| Top flow timing after the ECO | setup and hold >= 0 | hold +5.9 ps (10 ps margin); setup -71.0 ps on the slices' scan inputs, which only the flow times (it leaves `scan_en` free) | `runs/020_bank_closure.rst` |
+| Top flow timing at the ECO's repair | setup and hold >= 0 | hold +5.9 ps (10 ps margin); setup -71.0 ps on the slices' scan inputs, which only the flow times (it leaves `scan_en` free); the ECO's routing was stopped at 256 violations after 12 passes | `runs/020_bank_closure.rst` |
 | Top sign-off, last whole run | every check | on the top of `014`: setup -59.7 ps (fabric reset), hold -36.8 ps FF, 95 slew pins, `fabric_clk` port skew 63.1 ps, 827 M7.W.2 markers; the rebuilt top has not been through `signoff run` | `runs/014_bank_route_signoff.rst` |
 | Top power, IR, gate-level simulation, LVS | locked limits | pass on the top of `014` (267.91 mW with the four slices) | `runs/014_bank_route_signoff.rst` |
 | Flat timing, both levels | setup and hold >= 0 | -104.7 ps setup, -51.8 ps hold, on the builds of `012` and `014`; not run on the rebuilt levels | `runs/014_bank_route_signoff.rst` |
