@@ -684,19 +684,24 @@ changed nets again moves. They are set per level in ``[eco]``.
      - 280
      - 280
      - ps
-   * - ``port_hold_uncertainty``
-     - none
-     - 32
+   * - ``port_reference_check``
+     - off
+     - on, over the SDC's 8 ps
      - ps
 
 ``clock_slew`` is judged at SS, where the flow reads the clock pins, and is set
 below the specification's 60 ps at TT because sign-off read the first routed
 slice's worst clock pin at 146.7 ps (``runs/012_slice_route_signoff.rst``).
-``max_transition`` keeps 40 ps under the specification's 320 ps. On the top, the
-registers that capture from input ports get 32 ps of hold uncertainty. That is the
-SDC's 8 ps plus the 24 ps by which the flow's session, with both corners loaded,
-reads the tap inputs' hold better than sign-off (``flow/eco.tcl``). The 24 ps has no
-run record yet.
+``max_transition`` keeps 40 ps under the specification's 320 ps. Sign-off times
+one corner a session and takes as port reference the register nearest that
+corner's mean clock arrival; the flow's session, with both corners loaded, takes
+the register nearest the mean at both. On the top of ``runs/017_flow_correlation.rst``
+that register was clocked 24 ps later at FF than sign-off's, and the flow read the
+tap inputs' hold 24 ps better. With ``port_reference_check`` the ECO measures that
+difference for each clock and adds it, where positive, to the SDC's hold
+uncertainty at the registers that capture from the clock's input ports. A flat
+32 ps in its place cost the rebuilt top 6,805 hold buffers, where the difference
+measured under 0.4 ps (``runs/020_bank_closure.rst``).
 
 Sign-off and the project's checks
 ---------------------------------

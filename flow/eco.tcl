@@ -36,27 +36,72 @@ puts "eco: setup margin $setup_margin ps, hold margin $hold_margin ps"
 # only that SDC. Scan shift times them into their synchronisers with 0 ps
 # at the clock's mean arrival, which the top missed by 57.2 ps at FF on
 # fabric_rst_n (runs/014_bank_route_signoff.rst). The pins listed in the
-# level's [eco] shift_reset_inputs get that budget here.
+# level's [eco] shift_reset_inputs get that budget here, each only into the
+# registers of its own synchroniser: those are outside the chains, and scan
+# shift holds scan_en at 1, so the pin reaches no other register's data
+# input there. The flow leaves scan_en and test_mode free, and with the pin
+# timed into every register behind the test-mode bypass, hold repair put
+# 6,805 buffers on paths that sign-off never sees (runs/020_bank_closure.rst).
 set reset_ports {}
-foreach {port clock} [eco_setting shift_reset_inputs {}] {
+foreach {port clock synchroniser} [eco_setting shift_reset_inputs {}] {
   unset_path_exceptions -hold -from [get_ports $port]
   set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+  set others {}
+  set kept 0
+  foreach cell [all_registers -cells] {
+    if {[string match $synchroniser [get_full_name $cell]]} {
+      incr kept
+    } else {
+      lappend others $cell
+    }
+  }
+  if {$kept == 0} {
+    error "eco: no register matches $synchroniser for $port"
+  }
+  set_false_path -hold -from [get_ports $port] -to $others
+  puts "eco: $port hold-timed into $kept registers of $synchroniser"
   lappend reset_ports $port
 }
 
 # Sign-off times one corner a session, and its port budgets count from the
-# register nearest that corner's mean arrival. With both corners loaded the
-# flow takes another register, and read the top's worst hold at the tap
-# inputs 24 ps better than sign-off on sign-off's own SPEF
-# (runs/017_flow_correlation.rst). The registers that capture from input
-# ports get that much more hold uncertainty here.
-set port_hold [eco_setting port_hold_uncertainty 0]
-if {$port_hold > 0} {
-  set capture_cells {}
-  # Scan and test inputs are held at sign-off. The reset pins reach every
-  # register behind the test-mode bypass, and with them in the list the
-  # uncertainty reached the shift paths of thousands of registers, which
-  # took hold repair past its buffer limit (RSZ-0060, runs/020_bank_closure.rst).
+# register nearest that corner's mean arrival. With both corners loaded,
+# at_mean_arrival takes the register nearest the mean at both, which on the
+# top of runs/017_flow_correlation.rst was clocked 24 ps later at the fast
+# corner than sign-off's, so the flow read the tap inputs' hold that much
+# better. Here the difference is measured for each clock: where the
+# session's reference register is clocked later at the fast corner than the
+# register nearest that corner's mean, the registers that capture from the
+# clock's input ports get the difference as hold uncertainty on top of the
+# SDC's. A flat 32 ps in its place put 6,805 hold buffers on the rebuilt top,
+# where the difference measured under 0.4 ps (runs/020_bank_closure.rst).
+proc reference_offset {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    error "eco: no $corner arrival of $clock"
+  }
+  set session_pin [lindex [at_mean_arrival $clock] 3]
+  set nearest {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    set time [dict get $rising $name $corner]
+    set off [expr {abs($time - [dict get $means $corner])}]
+    if {$nearest eq "" || $off < [lindex $nearest 0]} {
+      set nearest [list $off $time [get_full_name $pin]]
+    }
+  }
+  set session [dict get [::clock_arrival::at_vertex [lindex [$session_pin vertices] 0] rise 1] \
+    $name $corner]
+  set offset [expr {($session - [lindex $nearest 1]) * 1e12}]
+  puts [format "eco: %s reference %s against %s at %s: %+.1f ps" $clock \
+    [get_full_name $session_pin] [lindex $nearest 2] $corner $offset]
+  return $offset
+}
+
+if {[eco_setting port_reference_check 0]} {
+  set sdc_hold [eco_setting sdc_hold_uncertainty 0]
+  # Scan and test inputs are held at sign-off and the reset pins are timed
+  # only into their synchronisers (above), so they are left out.
   set inputs {}
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
@@ -65,18 +110,29 @@ if {$port_hold > 0} {
       lappend inputs $port
     }
   }
-  foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 1000000 \
-      -endpoint_path_count 1 -slack_max 1e6] {
-    dict set capture_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-  }
-  set capture_clock_pins {}
-  foreach pin [all_registers -clock_pins] {
-    if {[dict exists $capture_cells [get_full_name [get_cells -of_objects $pin]]]} {
-      lappend capture_clock_pins $pin
+  foreach clock [get_clocks *] {
+    set clock_name [get_property $clock name]
+    set offset [reference_offset $clock_name $tech(fast)]
+    if {$offset < 0.5} continue
+    set capture_cells {}
+    foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 1e6] {
+      if {[get_property [get_property $path startpoint_clock] name] ne $clock_name} continue
+      dict set capture_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+    }
+    set capture_clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+      if {[dict exists $capture_cells [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend capture_clock_pins $pin
+      }
+    }
+    if {[llength $capture_clock_pins]} {
+      set uncertainty [expr {$sdc_hold + $offset}]
+      set_clock_uncertainty -hold $uncertainty $capture_clock_pins
+      puts [format "eco: %.1f ps of hold uncertainty at %d registers that capture from %s's input ports" \
+        $uncertainty [llength $capture_clock_pins] $clock_name]
     }
   }
-  set_clock_uncertainty -hold $port_hold $capture_clock_pins
-  puts "eco: $port_hold ps of hold uncertainty at [llength $capture_clock_pins] registers that capture from input ports"
 }
 
 set block [ord::get_db_block]
