@@ -70,12 +70,52 @@ proc extract_routed {spef} {
 }
 
 # The flow leaves scan_en and test_mode free, so that the scan and test
-# paths are timed and repaired with the functional ones.
+# paths are timed and repaired with the functional ones. On a routed
+# database the SPEF is read first: at_mean_arrival picks each port budget's
+# reference register from the clock arrivals when the SDC is read, and with
+# the SDC read ahead of the SPEF the top's final report took a register
+# clocked 14 ps later at FF than sign-off's, and read the tap inputs' hold
+# 14 ps better (runs/021_bank_eco_signoff.rst).
 proc read_flow_sdc {} {
   global cfg
   read_sdc $cfg(design,sdc_func)
   unset_case_analysis [get_ports $cfg(scan,enable)]
   unset_case_analysis [get_ports test_mode]
+}
+
+# The functional SDC leaves the reset pins out of hold, and the flow reads
+# only that SDC. Scan shift times them into their synchronisers with 0 ps
+# at the clock's mean arrival, which the top missed by 57.2 ps at FF on
+# fabric_rst_n (runs/014_bank_route_signoff.rst). The ECO stages give the
+# pins listed in the level's [eco] shift_reset_inputs that budget, each only
+# into the registers of its own synchroniser: those are outside the chains,
+# and scan shift holds scan_en at 1, so the pin reaches no other register's
+# data input there. The flow leaves scan_en and test_mode free, and would
+# otherwise time the pin into every register behind the test-mode bypass,
+# paths that sign-off never sees.
+proc apply_shift_reset_budgets {} {
+  global cfg
+  if {![info exists cfg(eco,shift_reset_inputs)]} {
+    return
+  }
+  foreach {port clock synchroniser} $cfg(eco,shift_reset_inputs) {
+    unset_path_exceptions -hold -from [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+    set others {}
+    set kept 0
+    foreach cell [all_registers -cells] {
+      if {[string match $synchroniser [get_full_name $cell]]} {
+        incr kept
+      } else {
+        lappend others $cell
+      }
+    }
+    if {$kept == 0} {
+      error "no register matches $synchroniser for $port"
+    }
+    set_false_path -hold -from [get_ports $port] -to $others
+    puts "$port hold-timed into $kept registers of $synchroniser"
+  }
 }
 
 # Setup at the slow corner and hold at each corner, into the log and

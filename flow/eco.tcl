@@ -6,15 +6,16 @@ read_db $build/route.odb
 read_corners [list $tech(slow) $tech(fast)]
 set_estimates
 set ::clock_tree_built 1
-read_flow_sdc
-
 # The extraction comes from a session of its own (flow/extract.tcl), since
 # extract_parasitics rewrites the wires that it measures. Kept and routed
 # again around the changed nets, such wires gave the first slice ECO 1.8
-# million violations (runs/012_slice_route_signoff.rst).
+# million violations (runs/012_slice_route_signoff.rst). It is read ahead of
+# the SDC, whose port budgets take their reference registers from the clock
+# arrivals at that moment (read_flow_sdc in flow/common.tcl).
 foreach corner [list $tech(slow) $tech(fast)] {
   read_spef -corner $corner $build/route.spef
 }
+read_flow_sdc
 report_stage_timing eco_before
 
 # The extraction above is sign-off's, derates included, so the margins
@@ -32,54 +33,31 @@ set hold_margin [eco_setting hold_margin 10]
 set_max_transition [eco_setting max_transition 280] [current_design]
 puts "eco: setup margin $setup_margin ps, hold margin $hold_margin ps"
 
-# The functional SDC leaves the reset pins out of hold, and the flow reads
-# only that SDC. Scan shift times them into their synchronisers with 0 ps
-# at the clock's mean arrival, which the top missed by 57.2 ps at FF on
-# fabric_rst_n (runs/014_bank_route_signoff.rst). The pins listed in the
-# level's [eco] shift_reset_inputs get that budget here, each only into the
-# registers of its own synchroniser: those are outside the chains, and scan
-# shift holds scan_en at 1, so the pin reaches no other register's data
-# input there. The flow leaves scan_en and test_mode free, and with the pin
-# timed into every register behind the test-mode bypass, hold repair put
-# 6,805 buffers on paths that sign-off never sees (runs/020_bank_closure.rst).
-set reset_ports {}
-foreach {port clock synchroniser} [eco_setting shift_reset_inputs {}] {
-  unset_path_exceptions -hold -from [get_ports $port]
-  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
-  set others {}
-  set kept 0
-  foreach cell [all_registers -cells] {
-    if {[string match $synchroniser [get_full_name $cell]]} {
-      incr kept
-    } else {
-      lappend others $cell
-    }
-  }
-  if {$kept == 0} {
-    error "eco: no register matches $synchroniser for $port"
-  }
-  set_false_path -hold -from [get_ports $port] -to $others
-  puts "eco: $port hold-timed into $kept registers of $synchroniser"
-  lappend reset_ports $port
-}
+apply_shift_reset_budgets
 
 # Sign-off times one corner a session, and its port budgets count from the
 # register nearest that corner's mean arrival. With both corners loaded,
-# at_mean_arrival takes the register nearest the mean at both, which on the
-# top of runs/017_flow_correlation.rst was clocked 24 ps later at the fast
-# corner than sign-off's, so the flow read the tap inputs' hold that much
-# better. Here the difference is measured for each clock: where the
-# session's reference register is clocked later at the fast corner than the
-# register nearest that corner's mean, the registers that capture from the
-# clock's input ports get the difference as hold uncertainty on top of the
-# SDC's. A flat 32 ps in its place put 6,805 hold buffers on the rebuilt top,
-# where the difference measured under 0.4 ps (runs/020_bank_closure.rst).
+# at_mean_arrival takes the register nearest the mean at both. Here the
+# difference is measured for each clock: where the SDC's reference register
+# is clocked later at the fast corner than the register nearest that
+# corner's mean, the registers that capture from the clock's input ports get
+# the difference as hold uncertainty on top of the SDC's. The 24 ps found on
+# the top of runs/017_flow_correlation.rst came from the SDC being read
+# ahead of the SPEF (flow/common.tcl); a flat 32 ps in its place put 6,805
+# hold buffers on the rebuilt top (runs/020_bank_closure.rst).
 proc reference_offset {clock corner} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict exists $means $corner]} {
     error "eco: no $corner arrival of $clock"
   }
-  set session_pin [lindex [at_mean_arrival $clock] 3]
+  # the register that the SDC's at_mean_arrival took for this clock
+  set session_pin {}
+  foreach key [array names ::clock_arrival::chosen "$name,*"] {
+    set session_pin $::clock_arrival::chosen($key)
+  }
+  if {$session_pin eq ""} {
+    error "eco: the SDC took no reference register for $clock"
+  }
   set nearest {}
   dict for {pin corners} $pins {
     set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -150,6 +128,43 @@ global_route -start_incremental
 # judged against 45 ps at the slow corner. The pins of each such net that
 # are over get a buffer of their own at their centroid, fed from the net.
 set clock_slew_limit [eco_setting clock_slew 45.0]
+set max_transition [eco_setting max_transition 280]
+
+# A clock port whose net reaches its first buffer far inside the block:
+# fabric_clk enters on the west edge and its tree starts at the die's
+# centre, 250 um away, whose input read 528.6 ps at SS at sign-off
+# (runs/021_bank_eco_signoff.rst). Such a net gets a clock buffer at the port.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    if {[get_property $port direction] ne "input"} continue
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL"} continue
+    set net [get_nets [[$bterm getNet] getName]]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set worst 0.0
+    foreach pin $loads {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $max_transition} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+    set name "clkbuf_eco_port_[get_full_name $port]"
+    insert_buffer -buffer_cell [lindex $tech(clock_buffers) end] -net [get_full_name $net] \
+      -load_pins $loads -buffer_name $name
+    set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+    if {![string match "$name*" [$buffer getName]]} {
+      error "eco: [get_full_name [lindex $loads 0]] is driven by [$buffer getName] after insert_buffer"
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: clock port %s reached its loads at %.1f ps at the slow corner; buffer %s at %.1f %.1f" \
+      [get_full_name $port] $worst [$buffer getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
 set slow_pins {}
 foreach pin [all_registers -clock_pins] {
   # a partition's clock pin stays on the balanced tree
@@ -190,6 +205,15 @@ puts "eco: $split clock nets split for slew"
 repair_design -slew_margin 5
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 repair_timing -setup -setup_margin $setup_margin
+
+# The nets made above have no parasitics in this session, so their wires
+# counted as nothing. At the top the hold buffers sat far from the input
+# ports that drive them, and those wires read up to 529 ps at SS at sign-off
+# (runs/021_bank_eco_signoff.rst). Every net is estimated from placement
+# now, and slew and hold repaired once more.
+estimate_parasitics -placement
+repair_design -slew_margin 5
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Only new and resized cells move: everything else is locked while they
 # are legalised

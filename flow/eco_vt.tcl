@@ -9,10 +9,11 @@ read_db $build/eco.odb
 read_corners [list $tech(slow) $tech(fast)]
 set_estimates
 set ::clock_tree_built 1
-read_flow_sdc
+# SPEF ahead of the SDC, for the port budgets' reference registers (flow/common.tcl)
 foreach corner [list $tech(slow) $tech(fast)] {
   read_spef -corner $corner $build/eco.spef
 }
+read_flow_sdc
 report_stage_timing eco_vt_before
 
 # faster flavour of each cell, by the kit's suffix

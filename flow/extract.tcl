@@ -7,6 +7,7 @@ read_db $build/$::env(STAGE).odb
 read_corners [list $tech(slow) $tech(fast)]
 set_estimates
 set ::clock_tree_built 1
-read_flow_sdc
+# SPEF ahead of the SDC, for the port budgets' reference registers (flow/common.tcl)
 extract_routed $build/$::env(STAGE).spef
+read_flow_sdc
 report_stage_timing $::env(STAGE)_extracted

@@ -26,7 +26,6 @@ file delete $build/final_named.odb
 read_corners [list $tech(slow) $tech(fast)]
 set_estimates
 set ::clock_tree_built 1
-read_flow_sdc
 
 global_connect
 check_placement -verbose
@@ -38,6 +37,8 @@ write_verilog $build/final.v
 
 # each corner reads the SPEF itself, so that hold at the fast corner is exact
 extract_routed $build/final.spef
+# SPEF ahead of the SDC, for the port budgets' reference registers (flow/common.tcl)
+read_flow_sdc
 report_stage_timing final
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end \
   > $build/reports/final_worst_paths.txt
