@@ -87,6 +87,15 @@ foreach {reference first last} [list $config 0 0 $core 1 4 $fabric 5 7 $core 8 3
 # output keeps its clock and its hold check.
 set_false_path -setup -to [get_ports scan_out*]
 
+# Chains 8 to 39 enter the slices at their scan_in pins. Inside the slice
+# each of these pins reaches only the scan input (SI) of scan flops, through
+# buffers, and each of those flops takes its scan enable (SE) from the
+# slice's scan_en pin, through buffers (scripts/check_scan_inputs.py on the
+# slice's final netlist). This mode holds scan_en at 0, so no register
+# captures a scan input, and the slice's timing view, which has no
+# condition on scan_en, would otherwise time its setup. Hold stays checked.
+set_false_path -setup -through [get_pins u_slice*/scan_in*]
+
 set_input_delay {*}$fabric -max 550 [get_ports through_in*]
 set_input_delay {*}$fabric -min 0 [get_ports through_in*]
 set_output_delay {*}$fabric -max 550 [get_ports through_out*]
@@ -96,9 +105,9 @@ set_output_delay {*}$fabric -min 0 [get_ports through_out*]
 # Each reset pin is asynchronous to its clock and enters a two-stage
 # synchroniser. Bound the wire to the first stage to one period of its
 # clock and leave out the hold check, which a synchroniser does not need.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 2000 -from [get_ports cfg_rst_n]
-set_false_path -hold -from [get_ports cfg_rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports fabric_rst_n]
-set_false_path -hold -from [get_ports fabric_rst_n]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n] -comment "wire of an asynchronous reset into its synchroniser"
+set_false_path -hold -from [get_ports core_rst_n] -comment "asynchronous reset into a synchroniser needs no hold"
+set_max_delay -ignore_clock_latency 2000 -from [get_ports cfg_rst_n] -comment "wire of an asynchronous reset into its synchroniser"
+set_false_path -hold -from [get_ports cfg_rst_n] -comment "asynchronous reset into a synchroniser needs no hold"
+set_max_delay -ignore_clock_latency 1000 -from [get_ports fabric_rst_n] -comment "wire of an asynchronous reset into its synchroniser"
+set_false_path -hold -from [get_ports fabric_rst_n] -comment "asynchronous reset into a synchroniser needs no hold"

@@ -454,7 +454,14 @@ chain changing with the functional logic. The chip must not capture ``scan_out``
 any clock in functional mode, for example by sending it only to the tester's pins or
 through a selection that test mode alone opens. The block's functional constraints
 therefore check no setup from the chains to ``scan_out``, and keep its hold check
-with 0 ps outside. ``scan_in`` keeps its 500 ps budget. Both are timed against the
+with 0 ps outside. ``scan_in`` keeps its 500 ps budget. Inside a slice each scan
+input reaches only the scan input of a scan flop, whose scan enable comes from
+``scan_en``, so in functional mode no register captures it; the slice's timing view
+has no condition on ``scan_en``, and the functional constraints leave out setup
+through the slices' ``scan_in`` pins (chains 8 to 39). ``scripts/check_scan_inputs.py``
+shows that structure on the final netlists of both levels, and ``make signoff``
+runs it. Hold through those pins stays checked. The top's own chains 0 to 7 keep
+their setup check. All are timed against the
 clock of their chain: chain 0 on ``cfg_clk``, chains 1 to 4 and 8 to 39 on
 ``core_clk``, and chains 5 to 7 on ``fabric_clk``.
 

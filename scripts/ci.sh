@@ -36,10 +36,24 @@ lane_bench() {
   [ "$(grep -v '^- ' build/ci/lane_run.log | tail -1)" = "BENCH PASS" ]
 }
 
+scan_input_cases() {
+  # the proof behind the top's scan-input exception passes on a good netlist
+  # and fails on each bad one
+  local dir=tests/cases/scan_inputs
+  python3 scripts/check_scan_inputs.py $dir/good.v || return 1
+  for bad in $dir/bad_*.v; do
+    if python3 scripts/check_scan_inputs.py "$bad"; then
+      echo "check_scan_inputs passed $bad"
+      return 1
+    fi
+  done
+}
+
 mkdir -p build/ci
 
 step python3 model/tcm_model.py --selftest
 step lane_bench
+step scan_input_cases
 step python3 scripts/four_state.py --out build/ci/four_state
 
 step verdict build/ci/bank_function.log \

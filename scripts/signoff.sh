@@ -47,6 +47,8 @@ done
 step handoff make NUM_THREADS="$threads" handoff
 step handoff_check make NUM_THREADS="$threads" handoff-check
 
+# proof behind the top's functional exception on the slices' scan inputs
+step scan_inputs python3 scripts/check_scan_inputs.py build/tcm_slice/final.v build/tcm_bank/final.v
 step slice_scan python3 scripts/scan_shift.py tcm_slice build/tcm_slice/final.v --work build/scan_sim/tcm_slice
 step bank_scan python3 scripts/scan_shift.py tcm_bank build/tcm_bank/final.v build/tcm_slice/final.v \
   --work build/scan_sim/tcm_bank
