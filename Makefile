@@ -30,10 +30,11 @@ STAGE_SECTIONS_groute = design place scan route
 STAGE_SECTIONS_route = design place scan route
 STAGE_SECTIONS_eco = design place scan route eco
 STAGE_SECTIONS_eco_vt = design place scan eco_vt
+STAGE_SECTIONS_eco_fix = design place scan route eco eco_fix
 STAGE_SECTIONS_final = design place scan
 STAGE_SECTIONS_report = design place scan
 STAGE_SECTIONS_views = design place scan
-STAGES = floorplan pdn scan place cts groute route eco eco_vt final report views
+STAGES = floorplan pdn scan place cts groute route eco eco_vt eco_fix final report views
 stage_settings = $(BUILD_DIR)/settings/$(1).tcl
 RTL = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.rtl_files)
 SDC_FUNC = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.sdc_func)
@@ -65,7 +66,7 @@ COMMON = $(COMMON_KIT) $(TECH_TIMING)
 VIEWS_STAGE ?= place
 VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(BUILD_DIR)/views/$(LEVEL)$(suffix))
 
-.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco eco_vt final gds report check views partition-views signoff clean clean-level
+.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco eco_vt eco_fix final gds report check views partition-views signoff clean clean-level
 all: report check
 
 # technology set-up, common to every level
@@ -135,7 +136,9 @@ route: groute
 # changed nets only. The extraction runs in a session of its own, since it
 # rewrites the wires that it measures.
 ECO_LEVELS = tcm_slice tcm_bank
-FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco_vt,route)
+# levels whose chain ends with the last, incremental ECO (flow/eco_fix.tcl)
+ECO_FIX_LEVELS = tcm_bank
+FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_FIX_LEVELS)),eco_fix,$(if $(filter $(LEVEL),$(ECO_LEVELS)),eco_vt,route))
 
 eco: route
 	@$(STAMP)/eco --in flow/extract.tcl flow/eco.tcl $(COMMON) $(call stage_settings,eco) $(SDC_FUNC) $(BUILD_DIR)/route.odb \
@@ -148,6 +151,13 @@ eco_vt: eco
 	@$(STAMP)/eco_vt --in flow/extract.tcl flow/eco_vt.tcl $(COMMON) $(call stage_settings,eco_vt) $(SDC_FUNC) $(BUILD_DIR)/eco.odb \
 	  --out $(BUILD_DIR)/eco_vt.odb --log $(BUILD_DIR)/logs/eco_vt.log \
 	  -- sh -c 'STAGE=eco $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco_vt.tcl'
+
+# Last slew and hold misses on the Vt ECO's database, fixed with a few cells;
+# only the nets that they touch are routed again
+eco_fix: eco_vt
+	@$(STAMP)/eco_fix --in flow/extract.tcl flow/eco_fix.tcl $(COMMON) $(call stage_settings,eco_fix) $(SDC_FUNC) $(BUILD_DIR)/eco_vt.odb \
+	  --out $(BUILD_DIR)/eco_fix.odb --log $(BUILD_DIR)/logs/eco_fix.log \
+	  -- sh -c 'STAGE=eco_vt $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco_fix.tcl'
 
 final: $(FINAL_FROM)
 	@$(STAMP)/final --in flow/finish.tcl $(COMMON) $(call stage_settings,final) $(SDC_FUNC) $(BUILD_DIR)/$(FINAL_FROM).odb \

@@ -124,9 +124,17 @@ table says otherwise.
      - ``flow/extract.tcl``, ``flow/eco.tcl``
      - ``route.odb``
      - ``route.spef``, ``eco.odb``
+   * - ``eco_vt``
+     - ``flow/extract.tcl``, ``flow/eco_vt.tcl``
+     - ``eco.odb``
+     - ``eco.spef``, ``eco_vt.odb``
+   * - ``eco_fix`` (top only)
+     - ``flow/extract.tcl``, ``flow/eco_fix.tcl``
+     - ``eco_vt.odb``
+     - ``eco_vt.spef``, ``eco_fix.odb``
    * - ``final``
      - ``flow/finish.tcl``
-     - ``eco.odb``
+     - ``eco_fix.odb`` at the top, ``eco_vt.odb`` at the slice
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
    * - ``gds``
      - ``flow/stream_gds.py``
@@ -237,20 +245,40 @@ repair's session, the detailed router counted about 1.8 million violations in it
 first pass (``runs/012_slice_route_signoff.rst``, ``runs/014_bank_route_signoff.rst``).
 We take the rewritten wires to be the cause, but no run has confirmed it yet.
 
+Every session on a routed database reads the SPEF ahead of the SDC:
+``at_mean_arrival`` picks each port budget's reference register from the clock
+arrivals at the moment the SDC is read, and on estimated wires it picked a register
+clocked 13.5 ps later at FF than sign-off's, so the flow read the top's tap-input
+hold 14 ps better than sign-off (``runs/021_bank_eco_signoff.rst``).
+
 ``flow/eco.tcl`` reads ``route.odb`` with that SPEF and then:
 
+* gives the reset pins scan shift's hold budget into their own synchronisers
+  (``[eco] shift_reset_inputs``), and, with ``port_reference_check``, measures
+  the reference register against sign-off's at FF;
+* buffers a clock port whose net reaches its loads over ``max_transition``, at
+  the port;
 * gives the clock pins over ``[eco] clock_slew`` at SS a new buffer at their
   centroid, leaving the clock pins of SRAMs and slices on the tree;
 * repairs design rules to ``max_transition``, then hold and setup against
-  ``hold_margin`` and ``setup_margin``;
+  ``hold_margin`` and ``setup_margin``, then, with every net estimated from
+  placement (the new nets have no parasitics), design rules and hold once more;
 * legalises the new and resized cells with all other cells locked;
-* removes the wires of the nets that reach those cells and routes them again,
-  keeping all other wires;
-* places fill after routing, without decaps, whose M1 shapes the router has not
-  seen.
+* removes every wire, places fill with its decaps and routes every net again
+  from its guides. Routing only the changed nets stopped twice on a pin without
+  an access point (DRT-1231, ``runs/017_flow_correlation.rst``).
 
-The final stage of both levels reads ``eco.odb`` (``ECO_LEVELS`` in the Makefile).
-A level taken out of that list gets its final database from ``route.odb``.
+``flow/eco_vt.tcl`` then moves the cells of paths under ``[eco_vt] setup_margin``
+to a faster Vt of the same footprint, which moves no wire.
+
+``flow/eco_fix.tcl``, at the top only (``ECO_FIX_LEVELS``), fixes what is left on
+the Vt ECO's extraction: each net with a load over ``[eco_fix] max_transition`` at
+SS gets a buffer halfway between its driver and its loads, hold is repaired to its
+margin, and only the nets with a pin on a new or resized cell lose their wires and
+are routed again. Where the router stops on a pin without an access point, that
+pin's net loses its wires too and the router runs again, up to four times.
+Routing every net again had moved the top's setup by 130 ps and its hold by 20 ps
+(``runs/021_bank_eco_signoff.rst``).
 
 Final database, GDS and views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

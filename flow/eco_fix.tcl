@@ -1,0 +1,198 @@
+# Last ECO on the routed database, after the Vt swaps: slew and hold misses
+# that remain, fixed with a few cells and routing only the nets that they
+# touch, so that every other wire and its timing stay as sign-off read them.
+# Routing every net again in the ECO stage moved the top's hold by 20 ps at
+# FF and its setup by 130 ps (runs/021_bank_eco_signoff.rst).
+source [file dirname [info script]]/common.tcl
+
+read_db $build/eco_vt.odb
+read_corners [list $tech(slow) $tech(fast)]
+set_estimates
+set ::clock_tree_built 1
+# SPEF ahead of the SDC, for the port budgets' reference registers (flow/common.tcl)
+foreach corner [list $tech(slow) $tech(fast)] {
+  read_spef -corner $corner $build/eco_vt.spef
+}
+read_flow_sdc
+apply_shift_reset_budgets
+report_stage_timing eco_fix_before
+
+proc fix_setting {name default} {
+  global cfg
+  if {[info exists cfg(eco_fix,$name)]} {
+    return $cfg(eco_fix,$name)
+  }
+  return $default
+}
+set max_transition [fix_setting max_transition 280]
+set hold_margin [fix_setting hold_margin 10]
+set setup_margin [fix_setting setup_margin 10]
+set buffer_cell [fix_setting buffer BUFx6f_ASAP7_75t_L]
+set clock_cell [lindex $tech(clock_buffers) end]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Slew: the routed top's worst pins sit at the far end of long wires, from an
+# input port to a hold buffer placed at its capture register, from a weak
+# repeater, or from the fabric clock's port to its tree's root, 250 um in
+# (runs/021_bank_eco_signoff.rst). Each such net gets a buffer halfway
+# between its driver and its loads, which halves both wires.
+proc pin_point {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set slow_nets {}
+foreach net [get_nets *] {
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set over {}
+  foreach pin $loads {
+    if {[get_property $pin slew_max] > $max_transition} {
+      lappend over $pin
+    }
+  }
+  if {[llength $over]} {
+    dict set slow_nets [get_full_name $net] $loads
+  }
+}
+set split 0
+set core [$block getCoreArea]
+dict for {name loads} $slow_nets {
+  set net [get_nets $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] == 1} {
+    lassign [pin_point [lindex $driver 0]] x0 y0
+    set driver_name [get_full_name [get_cells -of_objects [lindex $driver 0]]]
+  } else {
+    set bterms [[sta::sta_to_db_net $net] getBTerms]
+    if {[llength $driver] || [llength $bterms] != 1} {
+      puts "eco_fix: $name has no single driver, left alone"
+      continue
+    }
+    set box [[lindex $bterms 0] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driver_name [[lindex $bterms 0] getName]
+  }
+  set xs 0
+  set ys 0
+  foreach pin $loads {
+    lassign [pin_point $pin] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set x [expr {($x0 + $xs / [llength $loads]) / 2}]
+  set y [expr {($y0 + $ys / [llength $loads]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  # a clock net: driven by a clock port or a clock buffer, or feeding one
+  set clock_net [expr {[string match clk* $driver_name] || [string match *clkbuf* $driver_name]
+    || [llength [get_clocks -quiet $driver_name]]}]
+  foreach pin $loads {
+    if {[string match clk* [get_full_name [get_cells -of_objects $pin]]]} {
+      set clock_net 1
+    }
+  }
+  set cell [expr {$clock_net ? $clock_cell : $buffer_cell}]
+  set prefix [expr {$clock_net ? "clkbuf_eco_fix_$split" : "eco_fix_$split"}]
+  insert_buffer -buffer_cell $cell -net $name -load_pins $loads -buffer_name $prefix
+  set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+  if {![string match "$prefix*" [$buffer getName]]} {
+    error "eco_fix: [get_full_name [lindex $loads 0]] is driven by [$buffer getName] after insert_buffer"
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  incr split
+  puts [format "eco_fix: %s, %d loads, buffer %s at %.1f %.1f" $name [llength $loads] \
+    [$buffer getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "eco_fix: $split nets over $max_transition ps at a load, each split halfway"
+
+# Hold at sign-off's port budgets; the new nets have no wire yet here, which
+# reads them faster than they will be, so the repair errs on the safe side.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Only new and resized cells move: everything else is locked while they
+# are legalised
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend new_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The wires of every net with a pin on a new or resized cell go; the others stay
+set touched {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_fix: [llength $new_cells] new or resized cells, wires of [dict size $touched] nets removed"
+global_route -end_incremental -congestion_report_file $build/reports/eco_fix_congestion.rpt
+
+set fill_cells {}
+foreach cell $tech(fill_cells) {
+  foreach vt {L R SL} {
+    lappend fill_cells [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+set_routing_layers -signal $cfg(route,bottom_layer)-$cfg(place,max_layer) \
+  -clock $cfg(place,clock_min_layer)-$cfg(place,max_layer)
+# An untouched pin can be left without an access point among the kept wires
+# (DRT-1231); its net's wires go too, and the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/eco_fix_drc.rpt -drc_report_iter_step 5 \
+      -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "eco_fix: detailed_route stopped: $message"
+  }
+  set pin_name [string map {"\\" ""} $pin_name]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco_fix: detailed_route stopped on $pin_name, which names no instance: $message"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco_fix: attempt $attempt stopped at $pin_name without an access point; wires of [$net getName] removed"
+}
+
+if {![design_is_routed]} {
+  error "eco_fix: nets are left unrouted"
+}
+report_design_area
+write_db $build/eco_fix.odb
