@@ -44,7 +44,8 @@ global_route -start_incremental
 # input port to a hold buffer placed at its capture register, from a weak
 # repeater, or from the fabric clock's port to its tree's root, 250 um in
 # (runs/021_bank_eco_signoff.rst). Each such net gets a buffer halfway
-# between its driver and its loads, which halves both wires.
+# between its driver and its loads, which halves both wires. Nets driven by
+# an input port are left alone (below).
 proc pin_point {pin} {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -52,7 +53,13 @@ proc pin_point {pin} {
 
 set slow_nets {}
 foreach net [get_nets *] {
-  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  # a top-level port's pin is no load, even where it reads as an input
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    if {![$pin is_top_level_port]} {
+      lappend loads $pin
+    }
+  }
   set over {}
   foreach pin $loads {
     if {[get_property $pin slew_max] > $max_transition} {
@@ -67,7 +74,13 @@ set split 0
 set core [$block getCoreArea]
 dict for {name loads} $slow_nets {
   set net [get_nets $name]
-  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set driver {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {![$pin is_top_level_port]} {
+      lappend driver $pin
+    }
+  }
+  set port_driven 0
   if {[llength $driver] == 1} {
     lassign [pin_point [lindex $driver 0]] x0 y0
     set driver_name [get_full_name [get_cells -of_objects [lindex $driver 0]]]
@@ -81,6 +94,7 @@ dict for {name loads} $slow_nets {
     set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
     set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
     set driver_name [[lindex $bterms 0] getName]
+    set port_driven 1
   }
   set xs 0
   set ys 0
@@ -88,6 +102,15 @@ dict for {name loads} $slow_nets {
     lassign [pin_point $pin] x y
     set xs [expr {$xs + $x}]
     set ys [expr {$ys + $y}]
+  }
+  if {$port_driven} {
+    # The tap inputs enter on the south and north edges under the slices,
+    # which leave no site for a buffer on the 165 um to the spine: a buffer
+    # halfway or at the port was legalised beside the loads, and the hold
+    # repair behind it cost the tap inputs 91 ps of setup
+    # (runs/021_bank_eco_signoff.rst). Such nets are left to the floorplan.
+    puts "eco_fix: $name, driven by input port $driver_name, left alone"
+    continue
   }
   set x [expr {($x0 + $xs / [llength $loads]) / 2}]
   set y [expr {($y0 + $ys / [llength $loads]) / 2}]
