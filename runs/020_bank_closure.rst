@@ -67,8 +67,7 @@ scan inputs.
 
 The ECO's detailed routing, every net again from its guides, converged far
 more slowly than in ``014`` (where ten passes reached 0 with 2,060 hold
-buffers). With 6,805 hold buffers, mostly on the reset pins' paths through the
-test-mode bypass, it read::
+buffers). With 6,805 hold buffers it read::
 
     pass   0      1      2      3      4      5     6     7     8     9    10    11
     viol 24288   7749   7290   2412   1547   1236   896   719   527   447   389   256
@@ -79,9 +78,12 @@ top has no ECO database, final database, GDS or sign-off run.
 Next
 ----
 
-* The reset pins' shift-mode hold is met with thousands of buffers on paths
-  behind the bypass. A hold buffer on each reset pin's own net, ahead of its
-  fan-out, would meet it with a few.
+* The 6,805 hold buffers were read here as the reset pins' paths through the
+  test-mode bypass. ``021_bank_eco_signoff`` shows otherwise: with the reset
+  pins timed only into their synchronisers and the flat 32 ps kept, hold repair
+  still found 2,980 failing endpoints and inserted 6,805 buffers; without the
+  flat 32 ps it found 230 and inserted 610. The cause was the 32 ps of extra
+  hold uncertainty at the 1,790 input captures.
 * The top's sign-off, flat timing, scan shift and correlation scripts then run
   on the rebuilt top; ``signoff/pending`` keeps the figures of ``014`` until
   they do.

@@ -171,3 +171,12 @@ estimates.
      - 0
      - routing 0 before the ECO
      - die 500.364 x 431.190 um
+   * - ``021_bank_eco_signoff``
+     - tcm_bank
+     - ECO, last ECO, GDS and ``signoff run``
+     - -5.5 at sign-off (2 endpoints, tap inputs)
+     - -8.8
+     - pass functional at every corner; -25.0 FF shift (2 endpoints)
+     - 0
+     - routing 0; sign-off DRC no marker
+     - die 215,752 um2, 275.2 mW

@@ -47,7 +47,7 @@ if {$corner ni {ss ff} || $mode ni {func shift}} {
 }
 
 # The AXI address bits below the word carry no wire, since the slave never
-# reads them
+# reads them.
 set unannotated_allowed [setting UNANNOTATED_ALLOWED {axi_araddr[0] axi_araddr[1] axi_awaddr[0] axi_awaddr[1]}]
 
 foreach file [list $tech_dir/tech.tcl $top_netlist $slice_netlist $top_spef $slice_spef $sdc] {
@@ -172,11 +172,24 @@ foreach line [split $annotation \n] {
     lappend unannotated [string map {\\ ""} $driver]
   }
 }
+# A driver whose net has no load has no wire to extract: the top's three
+# through-bus reset copies are kept by name in the RTL, and synthesis feeds
+# the reset muxes from the flops' inverted outputs, leaving each named net on
+# an inverter that drives nothing. Such drivers are listed, not failed.
 set unexpected {}
 foreach driver $unannotated {
-  if {$driver ni $unannotated_allowed} {
-    lappend unexpected $driver
+  if {$driver in $unannotated_allowed} {
+    continue
   }
+  set pin [get_pins -quiet $driver]
+  if {[llength $pin] == 1} {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+    if {![llength $loads] && ![llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+      puts "$corner: $driver drives nothing"
+      continue
+    }
+  }
+  lappend unexpected $driver
 }
 puts "$corner: [llength $unannotated] drivers without parasitics, [llength $unexpected] of them not listed"
 if {[llength $unexpected]} {

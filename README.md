@@ -10,7 +10,7 @@ interrupts and carries another block's 640-bit through bus from west to east.
 The block holds 36 SRAM macros. The specification, interface, integration notes,
 hand-off views and the flow are described in `doc/`.
 
-![tcm_bank routed: four slices, the spine with its four snapshot SRAMs](runs/img/tcm_bank_route.png)
+![tcm_bank final: four slices, the spine with its four snapshot SRAMs, the tap inputs' wires over the slices](runs/img/tcm_bank_final_021.png)
 
 The design is **not signed off**. The RTL was frozen at commit `32ceb34`; one
 later change (a registered copy of the fabric reset in each through-bus column)
@@ -37,11 +37,13 @@ commit.
 | Slice scan shift | every chain | 8 of 8 chains, 16,015 flops | `runs/019_slice_closure.rst` |
 | Slice SLVT share | at most 28% | 4.4% | `runs/019_slice_closure.rst` |
 | Slice clock insertion, SS / FF | reported | 346.9 to 427.8 ps / 181.1 to 244.6 ps | `runs/019_slice_closure.rst` |
-| Top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations (37 min) | `runs/020_bank_closure.rst` |
-| Top flow timing at the ECO's repair | setup and hold >= 0 | hold +5.9 ps (10 ps margin); setup -71.0 ps on the slices' scan inputs, which only the flow times (it leaves `scan_en` free); the ECO's routing was stopped at 256 violations after 12 passes | `runs/020_bank_closure.rst` |
-| Top sign-off, last whole run | every check | on the top of `014`: setup -59.7 ps (fabric reset), hold -36.8 ps FF, 95 slew pins, `fabric_clk` port skew 63.1 ps, 827 M7.W.2 markers; the rebuilt top has not been through `signoff run` | `runs/014_bank_route_signoff.rst` |
-| Top power, IR, gate-level simulation, LVS | locked limits | pass on the top of `014` (267.91 mW with the four slices) | `runs/014_bank_route_signoff.rst` |
-| Flat timing, both levels | setup and hold >= 0 | -104.7 ps setup, -51.8 ps hold, on the builds of `012` and `014`; not run on the rebuilt levels | `runs/014_bank_route_signoff.rst` |
+| Top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations; last ECO 0 violations | `runs/020_bank_closure.rst`, `runs/021_bank_eco_signoff.rst` |
+| Top setup / hold at sign-off | >= 0 | setup -5.5 ps (2 tap inputs); functional hold pass at every corner; shift hold -25.0 ps at FF (2 endpoints) | `runs/021_bank_eco_signoff.rst` |
+| Top slew, port skew | locked limits | 53 pins over 320 ps (tap inputs under the slices, worst 529.3 ps); port skew 56.6 ps `core_clk`, 65.4 ps `fabric_clk` (limit 50) | `runs/021_bank_eco_signoff.rst` |
+| Top DRC, LVS, equivalence, power, IR, gate-level simulation, exceptions | locked limits | pass (DRC fails only on its stale pending row, now removed); 275.2 mW with the four slices | `runs/021_bank_eco_signoff.rst` |
+| Top scan shift | every chain | 40 of 40 chains, 69,895 flops | `runs/021_bank_eco_signoff.rst` |
+| Top unit R and C of the estimates | within 5% of extraction | R within 0.1%; C +9.7% M2, +8.2% M4, -6.4% M7, others within 3.8% | `runs/021_bank_eco_signoff.rst` |
+| Flat timing, both levels | setup and hold >= 0 | setup -35.9 ps SS, hold -4.9 / -7.3 ps FF functional / shift | `runs/021_bank_eco_signoff.rst` |
 | Hand-off views | build and read back | both levels written and read back by KLayout, OpenROAD and `sta` from the builds of `012` and `014` | `runs/015_handoff_views.rst` |
 | Slice cells | plan 22,000, limits' `cells = 44000` | about 65,000 (the event queue in flops; see the specification) | `runs/010_slice_routability.rst` |
 | Channel between slices | at most 12 um | 10.26 um | `runs/004_bank_place.rst` |
@@ -61,19 +63,25 @@ Open, each with its figure in `signoff/pending`:
   pins over the 320 ps slew limit (`runs/019_slice_closure.rst`). Routing every
   net again after the ECO's repair gave back 80 ps on the long host and snapshot
   read paths, so the Vt ECO, which moves no wire, takes the last step.
-- The rebuilt top has not been through `signoff run`, flat timing, scan shift or
-  the correlation and margin scripts (`runs/020_bank_closure.rst`). Its figures
-  in `signoff/pending` are still those of `014`, whose DRC markers came from the
-  grid's via stacks that the rebuilt top no longer has.
-- The flow's two-corner session picks another port reference register than
-  sign-off, which reads one corner a session; the ECO covers it with 32 ps of
-  hold uncertainty at the input captures (`runs/017_flow_correlation.rst`). The
-  top's spread of register arrivals (598 to 711 ps at SS) is the cause.
+- Top (`runs/021_bank_eco_signoff.rst`, sign-off `SIGNOFF FAIL`: 23 passed;
+  failed: drc, only on its stale pending row, now removed; open: slack, clocks,
+  electrical, levels). The tap's first-stage registers are clocked up to 57 ps
+  after `core_clk`'s mean and the through bus's output registers 65 ps before
+  `fabric_clk`'s: port skew fails, the tap inputs need about 11 hold buffers each
+  and miss setup by 5.5 ps. The tap inputs enter under the slices and cross
+  165 um with no site for a buffer, so 53 pins stay over the slew limit. Next:
+  balance the port registers in the top's clock tree, and place the tap pins
+  where the spine can buffer them. Shift-mode hold misses 25.0 ps on two scan
+  inputs, which only the shift SDC times against `core_clk`.
+- The top's placement reads 138.8 ps more than sign-off with its 40 ps margin.
 - Stage margins: the slice's placement and clock tree read 28.5 and 25.3 ps
-  better than sign-off (bound 20); the set-up now gives them 50 and 40 ps, which
-  no build has used yet. M5's estimate C is 5.2% above extraction (bound 5).
-- The ECO routes every net again from its guides. Routing only the changed nets
-  stopped on a pin without an access point (DRT-1231) twice.
+  better than sign-off (bound 20); the set-up now gives them 50 and 40 ps, but
+  a slice rebuilt with them read worse at global route (-53.6 ps) and was not
+  finished (`runs/021_bank_eco_signoff.rst`). M5's estimate C is 5.2% above
+  extraction (bound 5); the top's M2, M4 and M7 are 6.4% to 9.7% off.
+- The ECO stage routes every net again from its guides, which moved the top's
+  setup by up to 130 ps; only the top's last ECO (`eco_fix`) routes just the nets
+  it touched. The slice's chain has no `eco_fix` yet.
 - A release run (`make signoff` from a clean checkout, release 1.0) has not been
   made; its steps ran separately.
 - The slice is about 65,000 cells against the limits' 44,000, because the event
@@ -98,7 +106,7 @@ nothing; each run record names the count it used.
 |---|---|
 | `make LEVEL=tcm_slice place` | the slice through synthesis, floorplan, grid, scan flops and placement in `build/tcm_slice/` |
 | `make LEVEL=tcm_slice check` | the placement reports, the floorplan check and the flow gate |
-| `make LEVEL=tcm_slice cts` | the clock tree, scan stitching and repair (`groute`, `route`, `eco`, `eco_vt`, `final`, `gds` follow) |
+| `make LEVEL=tcm_slice cts` | the clock tree, scan stitching and repair (`groute`, `route`, `eco`, `eco_vt`, `final`, `gds` follow; the top adds `eco_fix` before `final`) |
 | `python3 scripts/four_state.py` | the four-state simulation after reset |
 | `make LEVEL=tcm_bank place` | the top level on the slice's views |
 | `make signoff` | every level to GDS, `signoff run` on each, and the own checks (hours) |
