@@ -232,11 +232,23 @@ global route (+9.0 ps in ``019``) and -152.5 ps on its routed extraction
 The raised margins did not carry through global route; the slice of ``019``
 stays the one of record.
 
+Hand-off views
+--------------
+
+``make BUILD_FIRST=0 NUM_THREADS=4 handoff`` (4 min 11 s) wrote both levels'
+views from this top and the slice of ``019``, and ``make BUILD_FIRST=0
+handoff-check`` read them back::
+
+    read_gds: tcm_bank.gds top cell tcm_bank, 500.364 x 431.190 um, 218 cells, kit macros without layout: fakeram7_256x256 fakeram_256x128 fakeregfile_128x64
+    read_views: tcm_slice abstract 242.892 x 163.350 um, 646 signal pins and VSS VDD match its Liberty
+    read_views: tcm_bank abstract 500.364 x 431.190 um, 2574 signal pins and VSS VDD match its Liberty
+    read_views: openroad linked chip_wrapper, 2574 pins of u_bank connected
+
 Not run
 -------
 
-A whole ``make signoff`` from a clean checkout; the top's hand-off views from
-this database; a port-skew repair of the top's clock tree.
+A whole ``make signoff`` from a clean checkout; a port-skew repair of the
+top's clock tree.
 
 .. image:: img/tcm_bank_final_021.png
    :width: 600

@@ -44,7 +44,7 @@ commit.
 | Top scan shift | every chain | 40 of 40 chains, 69,895 flops | `runs/021_bank_eco_signoff.rst` |
 | Top unit R and C of the estimates | within 5% of extraction | R within 0.1%; C +9.7% M2, +8.2% M4, -6.4% M7, others within 3.8% | `runs/021_bank_eco_signoff.rst` |
 | Flat timing, both levels | setup and hold >= 0 | setup -35.9 ps SS, hold -4.9 / -7.3 ps FF functional / shift | `runs/021_bank_eco_signoff.rst` |
-| Hand-off views | build and read back | both levels written and read back by KLayout, OpenROAD and `sta` from the builds of `012` and `014` | `runs/015_handoff_views.rst` |
+| Hand-off views | build and read back | both levels written and read back by KLayout, OpenROAD and `sta`, from the top of `021` and the slice of `019` | `runs/021_bank_eco_signoff.rst` |
 | Slice cells | plan 22,000, limits' `cells = 44000` | about 65,000 (the event queue in flops; see the specification) | `runs/010_slice_routability.rst` |
 | Channel between slices | at most 12 um | 10.26 um | `runs/004_bank_place.rst` |
 | No unknown control output after reset | none | none in 31,362 samples | `runs/005_own_checks.rst` |
