@@ -1292,6 +1292,12 @@ module tcm_bank_tb;
       read_check(REG_STATUS, 32'h1, '1, OKAY);
       read_check(address, '0, '1, OKAY);
       read_check(19'(32'h23000 + 32'h8000 * slice), '0, '1, OKAY);
+
+      // snapshot entries cleared, valid bit included
+      for (int other = 0; other < 4; other++) begin
+        read_check(snapshot_address(other, channel, 0), '0, '1, OKAY);
+        read_check(snapshot_address(other, channel, 7), '0, '1, OKAY);
+      end
     end else begin
       read_value(address, data);
       if (data !== old_value && data !== new_value)
