@@ -1578,12 +1578,32 @@ module tcm_bank_tb;
     end
   endtask
 
+  // One frame per channel from start lane 0, which puts row 2 at lane 16 of
+  // word 119 and TCM4's third byte at lane 28. Only that byte is set: BEI 1
+  // and STAT 001.
+  localparam int BURST_BASE     = 128;
+  localparam int BURST_CHANNELS = 64;
+  localparam int BURST_WORDS    = 120;
+
+  task automatic burst_word(input int channel, input int word);
+    logic [255:0] data;
+    data = '0;
+    if (word == BURST_WORDS - 1)
+      data[8 * 28 +: 8] = 8'h11;
+    tap_valid[0] <= 1'b1;
+    tap_channel[0] <= 8'(channel);
+    tap_data[0] <= data;
+    tap_sof[0] <= word == 0;
+    tap_sof_lane[0] <= 5'd0;
+  endtask
+
   // Test mode with scan_en low: the reset pins act at the first edge that
   // samples them and every clock gate is open.
   task automatic run_test_mode();
     logic [31:0] values [8];
     int          channel;
     int          seen;
+    int          lost;
     string       mode_name;
     logic [31:0] data;
     watchdog_limit = 60000;
@@ -1663,6 +1683,46 @@ module tcm_bank_tb;
       poll(REG_STATUS, 1, 1, 3000);
       read_check(level_address(0, channel, 2, 2), '0, '1, OKAY);
     end
+
+    // A full queue under two test-mode edges. While the engine is busy it
+    // takes on every other edge, so one of the two edges has no take. At that
+    // edge every queue entry loads the one above it, which moves each waiting
+    // event one entry down and overwrites the oldest. The row 2 words of all
+    // channels come back to back and fill the queue with over 30 events, and
+    // the gates open after the last of them has entered. Every event must
+    // then be counted at most once, and at most two lost: the oldest waiting
+    // one and the one the engine was evaluating.
+    for (int index = 0; index < BURST_CHANNELS; index++)
+      write_check(expected_address(0, BURST_BASE + index, 3), 32'h0010_0000, 4'b0100, OKAY);
+    for (int word = 0; word < BURST_WORDS; word++) begin
+      for (int index = 0; index < BURST_CHANNELS; index++) begin
+        core_step();
+        burst_word(BURST_BASE + index, word);
+      end
+    end
+    core_step();
+    drive_idle_taps();
+    core_cycles(8);
+    test_mode = 1'b1;
+    core_cycles(2);
+    test_mode = 1'b0;
+    core_cycles(200);
+
+    lost = 0;
+    for (int index = 0; index < BURST_CHANNELS; index++) begin
+      read_value(level_address(0, BURST_BASE + index, 2, 0), data);
+      seen = int'(data[31:18]);
+      if (seen > 1)
+        fail($sformatf("channel %0d: far-end TCM4 count %0d after one error, so an event was repeated",
+                       BURST_BASE + index, seen));
+      if (seen == 0)
+        lost++;
+    end
+    if (lost == 0)
+      fail("no event lost at two test-mode edges with a full queue, so the gates stayed shut");
+    if (lost > 2)
+      fail($sformatf("%0d events lost at two test-mode edges, at most two expected", lost));
+    $display("two test-mode edges with a full queue: %0d of %0d events lost", lost, BURST_CHANNELS);
   endtask
 
   // reset of every domain at the start of a run
