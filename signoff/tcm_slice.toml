@@ -58,11 +58,13 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after the clock tree"
 
 # A bench at the slice's own pins. The top's bridge never passes on a request
-# while host_clearing is high, so only here can one reach the slice.
+# while host_clearing is high, so only here can one reach the slice. Its
+# far_count run takes one counter past 4,032 (968,000 cycles, about 12 s),
+# which the top's bench is too slow to reach.
 [[extra_bench]]
 top = "tcm_slice_tb"
 files = ["tb/tcm_slice_tb.sv"]
-plusargs = ["+test=clearing", "+test=realign"]
+plusargs = ["+test=clearing", "+test=realign", "+test=far_count"]
 
 # the top's snapshot SRAM, for the bench that tests the slice where it stands
 [[macro]]

@@ -525,6 +525,63 @@ module tcm_slice_tb;
              SHORT_FRAMES, near5, near6, far5);
   endtask
 
+  // Frames cut just after row 3's overhead. With start lane 0, row 3 starts
+  // at lane 0 of word 239 and TCM1's third byte is at lane 8. The count rises
+  // by one a frame, and the last step goes from 4,032, where bits 6 to 11 are
+  // full and bits 0 to 5 empty, so nothing may carry into bit 12.
+  localparam int ROW3_WORDS = 240;
+  localparam int FAR_FRAMES = 4033;
+  localparam int TCM1_THIRD = 8;
+
+  // TCM1 monitored, receiving BEI 1 and STAT 001 in every frame
+  task automatic run_far_count();
+    int           channel;
+    logic [63:0]  expected_tcm1;
+    logic [255:0] row3_data;
+    logic [255:0] entry;
+    logic [255:0] expected_entry;
+    watchdog_limit = FAR_FRAMES * ROW3_WORDS + 20000;
+
+    channel = 64 + $urandom_range(127);
+    row3_data = '0;
+    row3_data[8 * TCM1_THIRD +: 8] = 8'h11;
+
+    core_rst_n = 1'b0;
+    core_cycles(RESET_CYCLES);
+    core_rst_n = 1'b1;
+    while (host_clearing !== 1'b0)
+      core_step();
+    host_write_check(expected_word(channel, 3), 32'h0002_0000, 4'b0100, 1'b0);
+
+    for (int frame = 1; frame <= FAR_FRAMES; frame++) begin
+      for (int word = 0; word < ROW3_WORDS; word++) begin
+        tap_valid = 1'b1;
+        tap_channel = 8'(channel);
+        tap_data = word == ROW3_WORDS - 1 ? row3_data : '0;
+        tap_sof = word == 0;
+        tap_sof_lane = '0;
+        core_step();
+      end
+    end
+    idle_taps();
+    core_cycles(20);
+
+    // TCM1 is the upper half of level word 0, and PM stays untouched
+    expected_tcm1 = SETTLED_FILTERS | (64'(FAR_FRAMES) << 18);
+    host_read_check(level_word(channel, 0, 0), '0, '1, 1'b0);
+    host_read_check(level_word(channel, 0, 1), '0, '1, 1'b0);
+    host_read_check(level_word(channel, 0, 2), expected_tcm1[31:0], '1, 1'b0);
+    host_read_check(level_word(channel, 0, 3), expected_tcm1[63:32], '1, 1'b0);
+
+    snapshot_take(8'(channel), entry);
+    expected_entry = '0;
+    expected_entry[36 + 18 +: 18] = 18'(FAR_FRAMES);
+    if (entry !== expected_entry)
+      fail($sformatf("snapshot of channel %0d: %h, expected %h", channel, entry, expected_entry));
+    host_read_check(level_word(channel, 0, 2), SETTLED_FILTERS[31:0], '1, 1'b0);
+    $display("channel %0d: far-end TCM1 count of %0d frames to row 3", channel, FAR_FRAMES);
+  endtask
+
   initial begin
     errors = 0;
     core_cycle = 0;
@@ -559,6 +616,10 @@ module tcm_slice_tb;
       "realign": begin
         alarms_allowed = 1'b0;
         run_realign();
+      end
+      "far_count": begin
+        alarms_allowed = 1'b0;
+        run_far_count();
       end
       default: fail("unknown test");
     endcase
