@@ -207,3 +207,12 @@ estimates.
      - 0
      - routing pass; sign-off DRC pass
      - die 215,752 um2, 275.02 mW
+   * - ``024_mutant_tests``
+     - tcm_slice, tcm_bank
+     - RTL bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice 30 of 30 mutants, top 28 of 30 and 20 of 20 in control

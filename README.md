@@ -30,8 +30,8 @@ commit. `023` is the release run.
 |---|---|---|---|
 | Tap throughput | 1,024 Gb/s | 1,024 Gb/s | `runs/023_release_1_0.rst` |
 | Testbench on RTL | every run passes | bench check pass at both levels (15 of 15 items at the top, 13 of 13 at the slice) | `runs/023_release_1_0.rst` |
-| Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `runs/023_release_1_0.rst` |
-| Mutants, slice, as a release counts them | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 100% in control | `runs/023_release_1_0.rst` |
+| Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `runs/024_mutant_tests.rst` |
+| Mutants, slice, as a release counts them | 85% of 30, 70% of 20 in control | 27 of 30 (90.0%), 100% in control | `runs/024_mutant_tests.rst` |
 | Coverage, slice | 90% of lines and branches | 100.0% lines, 99.5% branches | `runs/023_release_1_0.rst` |
 | Slice utilisation and outline | 53%, about 1.5:1, die at most 39,677 um2 | 53.4%, 1.487:1, 242.892 x 163.350 um (39,676 um2) | `runs/023_release_1_0.rst` |
 | Slice routing, DRC, LVS | clean | routing, DRC and LVS pass | `runs/023_release_1_0.rst` |
