@@ -28,7 +28,6 @@ set max_transition [fix_setting max_transition 280]
 set hold_margin [fix_setting hold_margin 10]
 set setup_margin [fix_setting setup_margin 10]
 set buffer_cell [fix_setting buffer BUFx6f_ASAP7_75t_L]
-set clock_cell [lindex $tech(clock_buffers) end]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,6 +38,148 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Port register clocks
+# The balance of the tree stage and of the ECO moves whole tree levels. On
+# the release top it left 123 of fabric_clk's port registers 50 to 68 ps
+# late, behind two weak delay buffers that later moves had loaded with
+# eight leaves, and sign-off read 70.1 ps of port skew
+# (runs/023_release_1_0.rst). Here the clock buffers above port registers
+# more than port_band from their clock's mean are resized instead, one at a
+# time, each to the size that most reduces the spread on the extraction.
+# Moving a late group earlier costs setup on the through bus's paths into
+# it, which the splits and the setup repair below win back, so a move is
+# taken back only where setup falls below setup_floor.
+proc port_arrivals {pins target} {
+  set total 0.0
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [llength $pins]}]
+  set worst 0.0
+  set cost 0.0
+  foreach arrival $arrivals {
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+    if {abs($offset) > $target} {
+      set cost [expr {$cost + (abs($offset) - $target) ** 2}]
+    }
+  }
+  return [list $mean $worst $cost $arrivals]
+}
+
+proc clock_path_buffers {pin levels} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set found {}
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend found $driver
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc output_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc setup_wns {} {
+  global tech
+  return [get_property [lindex [find_timing_paths -path_delay max -scenes $tech(slow) -sort_by_slack \
+    -group_path_count 1] 0] slack]
+}
+
+proc resize_port_clocks {clock pins band target levels slew_limit setup_floor iterations} {
+  global tech
+  set resized 0
+  set refused {}
+  lassign [port_arrivals $pins $target] mean worst cost arrivals
+  puts [format "eco_fix: %s, %d port registers, mean %.1f ps, worst %+.1f ps" $clock [llength $pins] $mean $worst]
+  for {set iteration 0} {$iteration < $iterations} {incr iteration} {
+    set candidates [dict create]
+    foreach pin $pins arrival $arrivals {
+      if {abs($arrival - $mean) > $band} {
+        foreach inst [clock_path_buffers $pin $levels] {
+          if {[$inst getName] ni $refused} {
+            dict set candidates [$inst getName] $inst
+          }
+        }
+      }
+    }
+    set best_cost $cost
+    set best {}
+    dict for {name inst} $candidates {
+      set current [[$inst getMaster] getName]
+      set limit [expr {max($slew_limit, [output_slew $name])}]
+      foreach size $tech(clock_buffers) {
+        if {$size eq $current} {
+          continue
+        }
+        replace_cell $name $size
+        lassign [port_arrivals $pins $target] trial_mean trial_worst trial_cost
+        if {$trial_cost < 0.9 * $best_cost && [output_slew $name] <= $limit} {
+          set best_cost $trial_cost
+          set best [list $name $size $current]
+        }
+        replace_cell $name $current
+      }
+    }
+    if {$best eq {}} {
+      break
+    }
+    lassign $best name size current
+    replace_cell $name $size
+    set wns [setup_wns]
+    if {$wns < $setup_floor} {
+      replace_cell $name $current
+      lappend refused $name
+      puts [format "eco_fix: %s %s -> %s taken back, setup %.1f ps" $clock $name $size $wns]
+      continue
+    }
+    incr resized
+    lassign [port_arrivals $pins $target] mean worst cost arrivals
+    puts [format "eco_fix: %s %s %s -> %s, mean %.1f ps, worst %+.1f ps, setup %.1f ps" $clock $name \
+      $current $size $mean $worst $wns]
+  }
+  return $resized
+}
+
+set port_band [fix_setting port_band 0]
+if {$port_band > 0} {
+  set_propagated_clock [all_clocks]
+  set floor [fix_setting setup_floor 0]
+  set resized 0
+  dict for {clock pins} [port_register_pins] {
+    incr resized [resize_port_clocks $clock $pins $port_band [fix_setting port_target 25] \
+      [fix_setting port_levels 4] [fix_setting clock_slew 60] $floor [fix_setting port_moves 20]]
+  }
+  puts "eco_fix: $resized clock buffers resized for port skew"
+  # port budgets count from the new mean arrivals
+  read_flow_sdc
+  apply_shift_reset_budgets
+}
+
 
 # Slew: the routed top's worst pins sit at the far end of long wires, from an
 # input port to a hold buffer placed at its capture register, from a weak
@@ -124,8 +265,15 @@ dict for {name loads} $slow_nets {
       set clock_net 1
     }
   }
-  set cell [expr {$clock_net ? $clock_cell : $buffer_cell}]
-  set prefix [expr {$clock_net ? "clkbuf_eco_fix_$split" : "eco_fix_$split"}]
+  # A split clock net moved five leaves of fabric_clk and cost 71 ps of
+  # setup and 56 ps of hold (runs/022_bank_clock_balance.rst): clock nets
+  # are left to the resizing above.
+  if {$clock_net} {
+    puts "eco_fix: $name, a clock net, left alone"
+    continue
+  }
+  set cell $buffer_cell
+  set prefix "eco_fix_$split"
   insert_buffer -buffer_cell $cell -net $name -load_pins $loads -buffer_name $prefix
   set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
   if {![string match "$prefix*" [$buffer getName]]} {
@@ -138,6 +286,11 @@ dict for {name loads} $slow_nets {
     [$buffer getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 puts "eco_fix: $split nets over $max_transition ps at a load, each split halfway"
+
+# Setup that the clock moves gave up
+if {[setup_wns] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 
 # Hold at sign-off's port budgets; the new nets have no wire yet here, which
 # reads them faster than they will be, so the repair errs on the safe side.
