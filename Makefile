@@ -31,10 +31,11 @@ STAGE_SECTIONS_route = design place scan route
 STAGE_SECTIONS_eco = design place scan route eco
 STAGE_SECTIONS_eco_vt = design place scan eco_vt
 STAGE_SECTIONS_eco_fix = design place scan route eco eco_fix
+STAGE_SECTIONS_eco_trim = design place scan eco eco_trim
 STAGE_SECTIONS_final = design place scan
 STAGE_SECTIONS_report = design place scan
 STAGE_SECTIONS_views = design place scan
-STAGES = floorplan pdn scan place cts groute route eco eco_vt eco_fix final report views
+STAGES = floorplan pdn scan place cts groute route eco eco_vt eco_fix eco_trim final report views
 stage_settings = $(BUILD_DIR)/settings/$(1).tcl
 RTL = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.rtl_files)
 SDC_FUNC = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.sdc_func)
@@ -66,7 +67,7 @@ COMMON = $(COMMON_KIT) $(TECH_TIMING)
 VIEWS_STAGE ?= place
 VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(BUILD_DIR)/views/$(LEVEL)$(suffix))
 
-.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco eco_vt eco_fix final gds report check views partition-views signoff clean clean-level
+.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco eco_vt eco_fix eco_trim final gds report check views partition-views signoff clean clean-level
 all: report check
 
 # technology set-up, common to every level
@@ -136,11 +137,12 @@ route: groute
 # changed nets only. The extraction runs in a session of its own, since it
 # rewrites the wires that it measures.
 ECO_LEVELS = tcm_slice tcm_bank
-# levels whose chain ends with the last, incremental ECO (flow/eco_fix.tcl).
+# levels whose chain ends with the last, incremental ECO (flow/eco_fix.tcl)
+# and its Vt swaps (flow/eco_trim.tcl).
 # The slice's stalled in detailed routing among the kept wires
 # (runs/022_bank_clock_balance.rst), so it ends with the Vt ECO.
 ECO_FIX_LEVELS = tcm_bank
-FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_FIX_LEVELS)),eco_fix,$(if $(filter $(LEVEL),$(ECO_LEVELS)),eco_vt,route))
+FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_FIX_LEVELS)),eco_trim,$(if $(filter $(LEVEL),$(ECO_LEVELS)),eco_vt,route))
 
 eco: route
 	@$(STAMP)/eco --in flow/extract.tcl flow/eco.tcl $(COMMON) $(call stage_settings,eco) $(SDC_FUNC) $(BUILD_DIR)/route.odb \
@@ -160,6 +162,12 @@ eco_fix: eco_vt
 	@$(STAMP)/eco_fix --in flow/extract.tcl flow/eco_fix.tcl $(COMMON) $(call stage_settings,eco_fix) $(SDC_FUNC) $(BUILD_DIR)/eco_vt.odb \
 	  --out $(BUILD_DIR)/eco_fix.odb --log $(BUILD_DIR)/logs/eco_fix.log \
 	  -- sh -c 'STAGE=eco_vt $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco_fix.tcl'
+
+# Vt swaps both ways on the last ECO's routed database, no wire moved
+eco_trim: eco_fix
+	@$(STAMP)/eco_trim --in flow/extract.tcl flow/eco_trim.tcl $(COMMON) $(call stage_settings,eco_trim) $(SDC_FUNC) $(BUILD_DIR)/eco_fix.odb \
+	  --out $(BUILD_DIR)/eco_trim.odb --log $(BUILD_DIR)/logs/eco_trim.log \
+	  -- sh -c 'STAGE=eco_fix $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco_trim.tcl'
 
 final: $(FINAL_FROM)
 	@$(STAMP)/final --in flow/finish.tcl $(COMMON) $(call stage_settings,final) $(SDC_FUNC) $(BUILD_DIR)/$(FINAL_FROM).odb \
