@@ -128,13 +128,17 @@ table says otherwise.
      - ``flow/extract.tcl``, ``flow/eco_vt.tcl``
      - ``eco.odb``
      - ``eco.spef``, ``eco_vt.odb``
-   * - ``eco_fix`` (on request only)
+   * - ``eco_fix`` (top only)
      - ``flow/extract.tcl``, ``flow/eco_fix.tcl``
      - ``eco_vt.odb``
      - ``eco_vt.spef``, ``eco_fix.odb``
+   * - ``eco_trim`` (top only)
+     - ``flow/extract.tcl``, ``flow/eco_trim.tcl``
+     - ``eco_fix.odb``
+     - ``eco_fix.spef``, ``eco_trim.odb``
    * - ``final``
      - ``flow/finish.tcl``
-     - ``eco_vt.odb`` (``eco_fix.odb`` at a level listed in ``ECO_FIX_LEVELS``)
+     - ``eco_vt.odb`` (``eco_trim.odb`` at a level listed in ``ECO_FIX_LEVELS``)
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
    * - ``gds``
      - ``flow/stream_gds.py``
@@ -273,20 +277,40 @@ hold 14 ps better than sign-off (``runs/021_bank_eco_signoff.rst``).
 ``flow/eco_vt.tcl`` then moves the cells of paths under ``[eco_vt] setup_margin``
 to a faster Vt of the same footprint, which moves no wire.
 
-``flow/eco_fix.tcl``, in the chain of the levels listed in ``ECO_FIX_LEVELS`` (none
-at present) and otherwise run on request (``make eco_fix``), fixes what is left on
-the Vt ECO's extraction: each net with a load over ``[eco_fix] max_transition`` at
-SS gets a buffer halfway between its driver and its loads, hold is repaired to its
-margin, and only the nets with a pin on a new or resized cell lose their wires and
-are routed again. Where the router stops on a pin without an access point, that
-pin's net loses its wires too and the router runs again, up to four times.
-Routing every net again had moved the top's setup by 130 ps and its hold by 20 ps
-(``runs/021_bank_eco_signoff.rst``). On the rebuilt top of
-``runs/022_bank_clock_balance.rst`` the stage split a long clock branch and its
-final read 71 ps of setup and 56 ps of hold short, while the Vt ECO's database met
-setup and functional hold at sign-off; the top's chain has ended at ``eco_vt``
-since. On the slice, routing 92 nets among the kept wires stopped at 934
-violations after 60 passes.
+``flow/eco_fix.tcl`` runs at the levels listed in ``ECO_FIX_LEVELS`` (the top) and
+fixes what is left on the Vt ECO's extraction. First the clock buffers above port
+registers more than ``[eco_fix] port_band`` from their clock's mean at SS are
+resized, one at a time, each to the size of the kit's clock buffer list that most
+lowers the squared excess of the port registers over ``port_target``. A move that
+takes setup at SS below ``setup_floor`` is taken back, and the SDC is read again
+so that the port budgets count from the new mean. Then each net with a load over
+``max_transition`` at SS gets a buffer halfway between its driver and its loads,
+except clock nets and nets driven by an input port. Setup and then hold are
+repaired to their margins, and only the nets with a pin on a new or resized cell
+lose their wires and are routed again. Where the router stops on a pin without an
+access point, that pin's net loses its wires too and the router runs again, up to
+four times.
+
+The stage has a history. Routing every net again had moved the top's setup by
+130 ps and its hold by 20 ps (``runs/021_bank_eco_signoff.rst``), and on the
+rebuilt top of ``runs/022_bank_clock_balance.rst`` its split of a long clock
+branch cost 71 ps of setup and 56 ps of hold, so the chain ended at ``eco_vt``
+for a while. The tree stage's balance moves whole tree levels and left
+``fabric_clk``'s port skew at 70.1 ps in the release run; resizing on the
+extraction took it to 43.7 ps at SS and 49.7 ps at FF
+(``runs/025_bank_port_skew_eco.rst``). On the slice, routing 92 nets among the
+kept wires stopped at 934 violations after 60 passes, so the slice's chain ends
+at ``eco_vt``.
+
+``flow/eco_trim.tcl`` is the top's last touch, on ``eco_fix``'s extraction. Cells
+of paths under ``[eco_trim] setup_margin`` move to a faster Vt and cells of paths
+under ``hold_margin`` to a slower one where their own setup keeps the margin,
+which moves no wire. A hold miss that no swap reaches gets a hold buffer beside
+its register, and only that buffer's nets are routed again. In
+``runs/025_bank_port_skew_eco.rst`` one tap input missed hold by 4.5 ps through
+two cells already at the slowest Vt, and three such buffers closed it. Each
+routing pass of this stage takes about 13 minutes on the top however few nets
+changed.
 
 Final database, GDS and views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

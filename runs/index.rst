@@ -216,3 +216,21 @@ estimates.
      - n/a
      - n/a
      - slice 30 of 30 mutants, top 28 of 30 and 20 of 20 in control
+   * - ``025_bank_port_skew_eco`` (``025a``)
+     - tcm_bank
+     - release build from the Vt ECO, through ``eco_fix``, ``signoff run``
+     - +3.2 at sign-off
+     - 0
+     - -4.5 SS (1 endpoint), -0.8 TT, -1.1 FF
+     - 0
+     - routing pass; sign-off DRC pass
+     - die 215,752 um2, 275.08 mW
+   * - ``025_bank_port_skew_eco`` (``025b``)
+     - tcm_bank
+     - ``025a`` through ``eco_trim``, ``signoff run``
+     - +3.2 at sign-off
+     - 0
+     - +3.2 SS, +6.1 TT, +3.7 FF
+     - 0
+     - routing pass; sign-off DRC pass
+     - die 215,752 um2, 275.08 mW

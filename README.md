@@ -17,14 +17,19 @@ built both levels from RTL to GDS in 5 h 17 min (`runs/023_release_1_0.rst`;
 release notes in `doc/release_notes.rst`). **The block is not signed off**: the
 slice's sign-off is `SIGNOFF OPEN` (setup and slew, both listed) and the top's
 `SIGNOFF FAIL` (`fabric_clk` port skew and the record check; the rest listed).
-The RTL was frozen at commit `32ceb34`; one later change (a registered copy of
-the fabric reset in each through-bus column) is listed with its reason in
-`doc/specification.rst`, section RTL freeze.
+After the release, the top's chain gained two last ECO steps, run on the
+release build from its Vt ECO on (commit `d23c246`,
+`runs/025_bank_port_skew_eco.rst`): its sign-off now passes port skew, setup
+and hold, and `SIGNOFF OPEN` is what is left there (slew and the slice's
+verdict, both listed). The RTL was frozen at commit `32ceb34`; one later
+change (a registered copy of the fabric reset in each through-bus column) is
+listed with its reason in `doc/specification.rst`, section RTL freeze.
 
 ## Targets and results
 
 Each figure names the run record in `runs/` that made it; the record names the
-commit. `023` is the release run.
+commit. `023` is the release run; `025` is the release build with the top's two
+new ECO steps.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -42,15 +47,15 @@ commit. `023` is the release run.
 | Slice scan shift | every chain | 8 of 8 chains, 16,015 flops | `runs/023_release_1_0.rst` |
 | Slice SLVT share | at most 28% | 4.4% | `runs/023_release_1_0.rst` |
 | Slice clock insertion, SS | reported | 347.3 to 427.9 ps (`doc/tables.rst`) | `runs/023_release_1_0.rst` |
-| Top routing | no overflow, no violation | routing check pass | `runs/023_release_1_0.rst` |
-| Top setup / hold at sign-off | >= 0 | setup +13.7 ps; hold -5.6 ps at FF (1 endpoint, a tap input's spine stage), pass at TT and SS | `runs/023_release_1_0.rst` |
-| Top port skew, clock slew | 50 ps | `core_clk` 28.5 ps; `fabric_clk` 70.1 ps at SS (fail); clock slew pass | `runs/023_release_1_0.rst` |
-| Top slew | 320 ps | 81 pins over at SS (worst 452.4 ps) | `runs/023_release_1_0.rst` |
-| Top DRC, LVS, equivalence, power, IR, gate-level simulation, exceptions, crossings | locked limits | pass; 275.02 mW with the four slices | `runs/023_release_1_0.rst` |
-| Top scan shift | every chain | 40 of 40 chains, 69,895 flops | `runs/023_release_1_0.rst` |
-| Top unit R and C of the estimates | within 5% of extraction | R within 0.1%; C +9.4% M2, +7.3% M4, others within 4.7% | `runs/023_release_1_0.rst` |
-| Stage margins | at most 20 ps above sign-off | slice +32.1 / +28.9 / +16.8 ps, top +102.6 (+148.4 shift) / -7.4 / -16.1 ps (placement / clock tree / global route) | `runs/023_release_1_0.rst` |
-| Flat timing, both levels | setup and hold >= 0 | setup -18.4 ps SS (the slices' own path), hold -8.9 ps FF in both modes | `runs/023_release_1_0.rst` |
+| Top routing | no overflow, no violation | routing check pass | `runs/025_bank_port_skew_eco.rst` |
+| Top setup / hold at sign-off | >= 0 | setup +3.2 ps; hold +3.2 ps (SS), pass at every corner in both modes | `runs/025_bank_port_skew_eco.rst` |
+| Top port skew, clock slew | 50 ps | `fabric_clk` 43.7 / 47.0 / 49.7 ps at SS / TT / FF, `core_clk` 26.4 ps at SS; clock slew pass | `runs/025_bank_port_skew_eco.rst` |
+| Top slew | 320 ps | 46 pins over at SS (worst 366.5 ps), none at TT or FF | `runs/025_bank_port_skew_eco.rst` |
+| Top DRC, LVS, equivalence, power, IR, gate-level simulation, exceptions, crossings | locked limits | pass; 275.08 mW with the four slices | `runs/025_bank_port_skew_eco.rst` |
+| Top scan shift | every chain | 40 of 40 chains, 69,895 flops | `runs/025_bank_port_skew_eco.rst` |
+| Top unit R and C of the estimates | within 5% of extraction | R within 0.1%; C +10.2% M2, +7.8% M4, others within 4.5% | `runs/025_bank_port_skew_eco.rst` |
+| Stage margins | at most 20 ps above sign-off | slice +32.1 / +28.9 / +16.8 ps (`023`), top +113.1 (+151.4 shift) / +3.1 / -5.6 ps (`025`) (placement / clock tree / global route) | `runs/023_release_1_0.rst`, `runs/025_bank_port_skew_eco.rst` |
+| Flat timing, both levels | setup and hold >= 0 | setup -18.4 ps SS (the slices' own path), hold -9.0 ps FF in both modes (55 endpoints into the slices) | `runs/025_bank_port_skew_eco.rst` |
 | Hand-off views | build and read back | both levels from the release build, read back by KLayout, OpenROAD and `sta` (the top's after the run; see the record) | `runs/023_release_1_0.rst` |
 | Slice cells | plan 22,000, limits' `cells = 44000` | 64,754 at synthesis (the event queue in flops; see the specification) | `runs/023_release_1_0.rst` |
 | Channel between slices | at most 12 um | 10.26 um | `runs/023_release_1_0.rst` |
@@ -67,33 +72,42 @@ from synthesis to GDS with its ECO stages, the hand-off views (`make handoff`),
 release 1.0 with its record, and for the slice every sign-off check but setup on
 2 endpoints and slew.
 
-Open, each with its figure in `signoff/pending` (all from `runs/023_release_1_0.rst`):
+Open, each with its figure in `signoff/pending` (from `runs/023_release_1_0.rst`
+and, for the top, `runs/025_bank_port_skew_eco.rst`):
 
 - Slice setup -27.8 ps on 2 endpoints, every cell on them already SLVT, and 18
   pins over the 320 ps slew limit at SS. Routing every net again after the
   ECO's repair gives back the long host and snapshot read paths, so the Vt ECO,
   which moves no wire, takes the last step. Three attempts (`012`, `019`,
   `023`) missed it.
-- Top: `fabric_clk` port skew 70.1 ps at SS (limit 50). It was met at 22.7 ps
-  in `022`; the balance step's later rule (commit `f9f017a`), which keeps a
-  late leaf off a far driver, left no late leaf a move on this tree.
-- Top: hold -5.6 ps at FF on one tap input's spine stage, and 81 pins over the
-  slew limit at SS (the through bus's wires between its register columns and
-  into its output registers). The last ECO (`eco_fix`), which would split those
-  nets, split a clock branch in `022` and is out of the chain.
+- Top: 46 pins over the 320 ps slew limit at SS, none at TT or FF
+  (`runs/025_bank_port_skew_eco.rst`). 44 are the first buffers on input ports'
+  nets, almost all tap inputs, whose ports lie under the slices with no site
+  near them for a buffer. The other 2 are buffers that the last ECO put halfway
+  along through-bus wires. `fabric_clk`'s port skew, met
+  there by resizing clock buffers, has 0.3 ps to spare at FF.
 - Flat timing of both levels: setup -18.4 ps (the slices' own path) and hold
-  -8.9 ps at FF (the tap's second stage into a slice; hold inside a block reads
-  a few ps worse flat than alone).
+  -9.0 ps at FF on 55 endpoints (the tap's second stage into the slices' front
+  registers). Flat timing reads hold there 17 to 27 ps worse than the top reads
+  it through the slices' views; 25 ps more hold uncertainty at the slices'
+  clock pins put 658 buffers on the tap nets and stalled the router.
 - Stage margins: the slice's placement and clock tree read 32.1 and 28.9 ps
   better than sign-off (bound 20); a slice built with 50 and 40 ps read
   -152.5 ps routed (`runs/021_bank_eco_signoff.rst`), so the margins stay at 40
-  and 30 ps. The top's placement reads 102.6 ps (functional) and 148.4 ps
-  (shift) better; its clock tree and global route are within the bound.
+  and 30 ps. The top's placement reads 113.1 ps (functional) and 151.4 ps
+  (shift) better than sign-off in `025`; its clock tree and global route are
+  within the bound.
 - Estimates: M5's unit C is 5.6% off on the slice (bound 5); the top's M2 and
-  M4 are 9.4% and 7.3% off.
+  M4 are 10.2% and 7.8% off.
 - The ECO stage routes every net again from its guides. The last ECO, which
-  routes only the nets it touched, stalled at 934 violations on the slice and
-  is out of both chains (`runs/022_bank_clock_balance.rst`).
+  routes only the nets it touched, stalled at 934 violations on the slice, so
+  only the top runs it (`runs/022_bank_clock_balance.rst`). The top's final
+  report reads setup -18.4 ps on `fabric_rst_n` paths that the ECO sessions
+  read at +7.1 ps and sign-off at +3.2 ps; the cause is not found yet.
+- `make signoff` has not run from a clean checkout since the release. The
+  figures of `025` come from the release build with the top's two new steps
+  run on it; a rebuilt top gets a different clock tree, on which the resizing
+  has not been tried. Its hand-off views were not built again.
 - The release run's `make handoff` built only the slice's views (fixed in
   commit `66c2b64`); the top's were built from the same build after the run.
 - The slice is about 65,000 cells against the limits' 44,000, because the event
@@ -119,7 +133,7 @@ that need not wait for the flow beside it, on `SIDE_THREADS` (default 6).
 |---|---|
 | `make LEVEL=tcm_slice place` | the slice through synthesis, floorplan, grid, scan flops and placement in `build/tcm_slice/` |
 | `make LEVEL=tcm_slice check` | the placement reports, the floorplan check and the flow gate |
-| `make LEVEL=tcm_slice cts` | the clock tree, scan stitching and repair (`groute`, `route`, `eco`, `eco_vt`, `final`, `gds` follow; `eco_fix` runs on request) |
+| `make LEVEL=tcm_slice cts` | the clock tree, scan stitching and repair (`groute`, `route`, `eco`, `eco_vt`, `final`, `gds` follow; the top adds `eco_fix` and `eco_trim` before `final`) |
 | `python3 scripts/four_state.py` | the four-state simulation after reset |
 | `make LEVEL=tcm_bank place` | the top level on the slice's views |
 | `make signoff` | every level to GDS, `signoff run` on each, and the own checks (hours) |
