@@ -107,11 +107,14 @@ Sign-off (``signoff run signoff/tcm_bank.toml -j 8``), all corners:
      - FAIL: clocks (the pending row is stale); open: slack, electrical, levels
      - FAIL: clocks, slack (both only for their pending rows, now removed); open: electrical, levels
 
-The flow's own final report disagrees on setup: it reads -18.4 ps on six
-``fabric_rst_n`` paths into ``through_out`` registers (a 1 ns maximum delay),
-where the ``eco_trim`` session on the same extraction reads +7.1 ps, and
-sign-off's worst setup path at SS is another one at +3.2 ps. The cause is not
-yet found. The project's own checks on
+The flow's own final report reads setup -18.4 ps on six ``fabric_rst_n``
+paths into ``through_out`` registers, under the reset pin's 1 ns maximum
+delay. These paths exist only through the reset synchroniser's test-mode
+bypass: the flow leaves ``test_mode`` free, and sign-off's functional mode
+holds it at 0, so sign-off times them only in shift mode (+6.1 ns at TT). The
+ECO stages drop them with the reset pins' shift budgets
+(``apply_shift_reset_budgets``), which the final report does not apply; with it
+applied, the same session reads ``through_out[317]`` at +44.8 ps. The project's own checks on
 ``025b``:
 
 .. list-table::

@@ -102,8 +102,9 @@ and, for the top, `runs/025_bank_port_skew_eco.rst`):
 - The ECO stage routes every net again from its guides. The last ECO, which
   routes only the nets it touched, stalled at 934 violations on the slice, so
   only the top runs it (`runs/022_bank_clock_balance.rst`). The top's final
-  report reads setup -18.4 ps on `fabric_rst_n` paths that the ECO sessions
-  read at +7.1 ps and sign-off at +3.2 ps; the cause is not found yet.
+  report reads setup -18.4 ps on `fabric_rst_n` paths that exist only through
+  the reset synchroniser's test-mode bypass. Sign-off's functional mode never
+  sees them, and the ECO stages leave them out, but the final report does not.
 - `make signoff` has not run from a clean checkout since the release. The
   figures of `025` come from the release build with the top's two new steps
   run on it; a rebuilt top gets a different clock tree, on which the resizing
