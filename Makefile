@@ -32,9 +32,9 @@ STAGE_SECTIONS_eco = design place scan route eco
 STAGE_SECTIONS_eco_vt = design place scan eco_vt
 STAGE_SECTIONS_eco_fix = design place scan route eco eco_fix
 STAGE_SECTIONS_eco_trim = design place scan eco eco_trim
-STAGE_SECTIONS_final = design place scan
+STAGE_SECTIONS_final = design place scan eco
 STAGE_SECTIONS_report = design place scan
-STAGE_SECTIONS_views = design place scan
+STAGE_SECTIONS_views = design place scan views
 STAGES = floorplan pdn scan place cts groute route eco eco_vt eco_fix eco_trim final report views
 stage_settings = $(BUILD_DIR)/settings/$(1).tcl
 RTL = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.rtl_files)
@@ -159,13 +159,13 @@ eco_vt: eco
 # Last slew and hold misses on the Vt ECO's database, fixed with a few cells;
 # only the nets that they touch are routed again
 eco_fix: eco_vt
-	@$(STAMP)/eco_fix --in flow/extract.tcl flow/eco_fix.tcl $(COMMON) $(call stage_settings,eco_fix) $(SDC_FUNC) $(BUILD_DIR)/eco_vt.odb \
+	@$(STAMP)/eco_fix --in flow/extract.tcl flow/eco_fix.tcl flow/eco_route.tcl $(COMMON) $(call stage_settings,eco_fix) $(SDC_FUNC) $(BUILD_DIR)/eco_vt.odb \
 	  --out $(BUILD_DIR)/eco_fix.odb --log $(BUILD_DIR)/logs/eco_fix.log \
 	  -- sh -c 'STAGE=eco_vt $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco_fix.tcl'
 
 # Vt swaps both ways on the last ECO's routed database, no wire moved
 eco_trim: eco_fix
-	@$(STAMP)/eco_trim --in flow/extract.tcl flow/eco_trim.tcl $(COMMON) $(call stage_settings,eco_trim) $(SDC_FUNC) $(BUILD_DIR)/eco_fix.odb \
+	@$(STAMP)/eco_trim --in flow/extract.tcl flow/eco_trim.tcl flow/eco_route.tcl $(COMMON) $(call stage_settings,eco_trim) $(SDC_FUNC) $(BUILD_DIR)/eco_fix.odb \
 	  --out $(BUILD_DIR)/eco_trim.odb --log $(BUILD_DIR)/logs/eco_trim.log \
 	  -- sh -c 'STAGE=eco_fix $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco_trim.tcl'
 

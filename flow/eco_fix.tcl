@@ -4,6 +4,7 @@
 # Routing every net again in the ECO stage moved the top's hold by 20 ps at
 # FF and its setup by 130 ps (runs/021_bank_eco_signoff.rst).
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 read_db $build/eco_vt.odb
 read_corners [list $tech(slow) $tech(fast)]
@@ -296,89 +297,6 @@ if {[setup_wns] < $setup_margin} {
 # reads them faster than they will be, so the repair errs on the safe side.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-# Only new and resized cells move: everything else is locked while they
-# are legalised
-set new_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend new_cells $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# The wires of every net with a pin on a new or resized cell go; the others stay
-set touched {}
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco_fix: [llength $new_cells] new or resized cells, wires of [dict size $touched] nets removed"
-global_route -end_incremental -congestion_report_file $build/reports/eco_fix_congestion.rpt
-
-set fill_cells {}
-foreach cell $tech(fill_cells) {
-  foreach vt {L R SL} {
-    lappend fill_cells [regsub {_L$} $cell _$vt]
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-set_routing_layers -signal $cfg(route,bottom_layer)-$cfg(place,max_layer) \
-  -clock $cfg(place,clock_min_layer)-$cfg(place,max_layer)
-# An untouched pin can be left without an access point among the kept wires
-# (DRT-1231); its net's wires go too, and the router runs again.
-# The error that reaches Tcl is only the message's number, so the router's
-# output is kept to find the pin.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/eco_fix_drc.rpt -drc_report_iter_step 5 \
-      -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} "$message\n$output" -> pin_name]} {
-    error "eco_fix: detailed_route stopped: $message"
-  }
-  # the database keeps a register's escaped brackets in some names only
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    set pin_name [string map {"\\" ""} $pin_name]
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco_fix: detailed_route stopped on $pin_name, which names no instance: $message"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco_fix: attempt $attempt stopped at $pin_name without an access point; wires of [$net getName] removed"
-}
-
-if {![design_is_routed]} {
-  error "eco_fix: nets are left unrouted"
-}
+eco_legalise_and_route eco_fix $before
 report_design_area
 write_db $build/eco_fix.odb

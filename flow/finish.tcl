@@ -39,6 +39,11 @@ write_verilog $build/final.v
 extract_routed $build/final.spef
 # SPEF ahead of the SDC, for the port budgets' reference registers (flow/common.tcl)
 read_flow_sdc
+# The reset pins' shift budgets, as in the ECO stages: without them the
+# top's report timed fabric_rst_n through the reset synchroniser's test-mode
+# bypass, which sign-off's functional mode holds off, and read -18.4 ps
+# where the ECO stages read +44.8 ps (runs/025_bank_port_skew_eco.rst)
+apply_shift_reset_budgets
 report_stage_timing final
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end \
   > $build/reports/final_worst_paths.txt

@@ -40,6 +40,16 @@ close $source_sdc
 close $view_sdc
 read_sdc $views/${top}_views.sdc
 
+# The views' constraints are scalars taken at the clock input's slew. With an
+# ideal clock input they read the tap inputs' hold 11 ps better at FF than
+# the 95 ps that the top's tree delivers (runs/026_slice_view_clock_slew.rst),
+# and flat timing read hold into the slices 17 to 27 ps worse than the top
+# did through them. A level's [views] clock_slew gives the slew at its clock
+# pins for each corner.
+if {[info exists cfg(views,clock_slew)]} {
+  set_input_transition [dict get $cfg(views,clock_slew) $corner] [get_ports $cfg(design,clocks)]
+}
+
 # Ideal clocks until the tree is built; a routed database brings its SPEF
 source $tech(rc)
 if {[file exists $build/$stage.spef]} {

@@ -102,15 +102,57 @@ foreach clock [all_clocks] {
     puts [format "%-12s %-10s %7d %8.1f %8.1f %8.1f %8.1f" $name $kind [llength $times] $least \
       [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $most [expr {$most - $least}]]
     if {$kind eq "all" && $max_skew ne "" && $most - $least > $max_skew} {
-      lappend failures "$name spread [format %.1f [expr {$most - $least}]] ps"
+      lappend failures "$name spread [format %.1f [expr {$most - $least}]] ps over $max_skew ps"
     }
   }
 }
 
 report_clock_skew -[expr {$corner eq "ss" ? "setup" : "hold"}] -digits 1
 
+# A partition's timing views take its clock pins' slew from its settings
+# ([views] clock_slew, flow/views.tcl); the top's tree has to keep each
+# partition's clock pins within that figure, or the views' constraints are
+# read at a slew that the layout does not have.
+foreach partition $partitions {
+  set partition_settings [setting PARTITION_SETTINGS_$partition \
+    [file dirname [file dirname $database]]/$partition/settings.tcl]
+  if {![file readable $partition_settings]} {
+    fail "$partition_settings is missing"
+  }
+  set reader [interp create -safe]
+  set handle [open $partition_settings]
+  $reader eval [read $handle]
+  close $handle
+  set budgets [$reader eval {array get cfg views,clock_slew}]
+  set clocks [$reader eval {set cfg(design,clocks)}]
+  interp delete $reader
+  if {![llength $budgets] || ![dict exists [lindex $budgets 1] $corner]} {
+    fail "$partition_settings gives no \[views\] clock_slew at $corner"
+  }
+  set budget [dict get [lindex $budgets 1] $corner]
+  set instances [get_cells -quiet -filter "ref_name == $partition" *]
+  if {![llength $instances]} {
+    fail "no instance of $partition"
+  }
+  set worst 0.0
+  set count 0
+  foreach instance $instances {
+    foreach clock_port $clocks {
+      set pin [get_pins [get_full_name $instance]/$clock_port]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set worst [expr {max($worst, $slew)}]
+      incr count
+      puts [format "%s slew %.1f ps, views' figure %.1f ps" [get_full_name $pin] $slew $budget]
+      if {$slew > $budget} {
+        lappend failures [format "%s slew %.1f ps over its views' %.1f ps" [get_full_name $pin] $slew $budget]
+      }
+    }
+  }
+  puts [format "%s: %d clock pins, worst slew %.1f ps against %.1f ps" $partition $count $worst $budget]
+}
+
 if {[llength $failures]} {
-  fail "over $max_skew ps: [join $failures {, }]"
+  fail [join $failures {, }]
 }
 puts "PASS $level $corner clock report[expr {$max_skew eq "" ? "" : ", spread within $max_skew ps"}]"
 exit 0
