@@ -59,8 +59,127 @@ if {[file exists $build/$stage.spef]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -scene $corner -library_name ${top}_[string toupper $corner] \
-  $views/${top}_[string toupper $corner].lib
+set lib_path $views/${top}_[string toupper $corner].lib
+write_timing_model -scene $corner -library_name ${top}_[string toupper $corner] $lib_path
+
+# write_timing_model leaves the SDC's derates out of the setup and hold
+# figures of the inputs (the same figures with and without them), so the
+# top read the slice's own 5% of on-chip variation on neither the clock nor
+# the data path inside: 19.2 ps of tap_channel[0]'s hold at FF
+# (runs/026_slice_view_clock_slew.rst). Clock-to-output arcs are cell
+# delays at the top, which its own derates cover. Each input's figures are
+# therefore timed again here with the derates: input delay 0 and no
+# uncertainty, hold = -slack and setup = period - slack. The same sums
+# without the derates must first give the model's own figures.
+proc view_check_arcs {path} {
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  set arcs {}
+  set pin ""
+  set related ""
+  set type ""
+  set edge ""
+  set index 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*related_pin : "([^"]+)"} $line -> name]} {
+      set related $name
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> name table]} {
+      if {$table ne "scalar"} {
+        error "views: $pin $type has a $table table, not a scalar"
+      }
+      set edge $name
+    } elseif {$edge ne "" && [regexp {^\s*values\("([-0-9.eE+]+)"\);} $line -> value]} {
+      if {$type ni {setup_rising hold_rising}} {
+        error "views: $pin has a $type constraint"
+      }
+      lappend arcs [list $index $pin $related $type $edge $value]
+      set edge ""
+    }
+    incr index
+  }
+  return [list $lines $arcs]
+}
+
+proc view_check_figure {pin related type edge} {
+  set clock [get_clocks -quiet $related]
+  if {[llength $clock] != 1} {
+    error "views: $related names no clock"
+  }
+  set delay [expr {$type eq "hold_rising" ? "min" : "max"}]
+  global port_of
+  if {![dict exists $port_of $pin]} {
+    error "views: the model's pin $pin is no input of the design"
+  }
+  # the worst slack through the port for that edge of the data
+  set worst [get_property [dict get $port_of $pin] slack_${delay}_$edge]
+  if {![string is double -strict $worst] || abs($worst) > 1e20} {
+    set worst ""
+  }
+  if {$worst eq ""} {
+    error "views: no $delay path from $pin ($edge)"
+  }
+  if {$type eq "hold_rising"} {
+    return [expr {-$worst}]
+  }
+  return [expr {[get_property $clock period] - $worst}]
+}
+
+lassign [view_check_arcs $lib_path] lib_lines arcs
+set data_inputs {}
+set port_of {}
+foreach port [all_inputs] {
+  dict set port_of [get_full_name $port] $port
+  if {[get_full_name $port] ni $cfg(design,clocks)} {
+    lappend data_inputs $port
+  }
+}
+set_clock_uncertainty 0 [all_clocks]
+unset_input_delay $data_inputs
+foreach clock_name $cfg(design,clocks) {
+  set_input_delay 0 -clock [get_clocks $clock_name] $data_inputs
+}
+set derates {}
+foreach line [split [exec cat $views/${top}_views.sdc] \n] {
+  if {[string match "set_timing_derate *" [string trim $line]]} {
+    lappend derates $line
+  }
+}
+if {![llength $derates]} {
+  error "views: $views/${top}_views.sdc sets no derate"
+}
+unset_timing_derate
+set worst_match 0.0
+foreach arc $arcs {
+  lassign $arc index pin related type edge value
+  set figure [view_check_figure $pin $related $type $edge]
+  set worst_match [expr {max($worst_match, abs($figure - $value))}]
+}
+if {$worst_match > 0.05} {
+  error "views: without derates the figures differ from the model's by up to [format %.3f $worst_match] ps"
+}
+foreach line $derates {
+  eval $line
+}
+set moved {}
+foreach arc $arcs {
+  lassign $arc index pin related type edge value
+  set figure [view_check_figure $pin $related $type $edge]
+  lset lib_lines $index [regsub {"[-0-9.eE+]+"} [lindex $lib_lines $index] [format {"%.5f"} $figure]]
+  dict lappend moved $type [expr {$figure - $value}]
+}
+set handle [open $lib_path w]
+puts -nonewline $handle [join $lib_lines \n]
+close $handle
+dict for {type shifts} $moved {
+  puts [format "views: %s %s, %d figures with derates, %+.1f to %+.1f ps from the model's" $corner \
+    $type [llength $shifts] [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+}
+puts [format "views: %s without derates the figures match the model's within %.3f ps" $corner $worst_match]
 
 # One abstract serves every corner. Its M6 obstruction is left out, so that
 # M6 shows only the supply pins: the top closes M6 over the block itself,
