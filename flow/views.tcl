@@ -106,9 +106,16 @@ proc view_check_arcs {path} {
 }
 
 proc view_check_figure {pin related type edge} {
+  global data_inputs input_clock
   set clock [get_clocks -quiet $related]
   if {[llength $clock] != 1} {
     error "views: $related names no clock"
+  }
+  # every input counts from 0 ps at the edge of the arc's own clock
+  if {$input_clock ne $related} {
+    unset_input_delay $data_inputs
+    set_input_delay 0 -clock $clock $data_inputs
+    set input_clock $related
   }
   set delay [expr {$type eq "hold_rising" ? "min" : "max"}]
   global port_of
@@ -129,57 +136,65 @@ proc view_check_figure {pin related type edge} {
   return [expr {[get_property $clock period] - $worst}]
 }
 
-lassign [view_check_arcs $lib_path] lib_lines arcs
-set data_inputs {}
-set port_of {}
-foreach port [all_inputs] {
-  dict set port_of [get_full_name $port] $port
-  if {[get_full_name $port] ni $cfg(design,clocks)} {
-    lappend data_inputs $port
+# A level's [views] derated_checks turns this on. The slice has one clock and
+# no path from an input to an output; on the top the slack through a port
+# also counts its paths to outputs and read core_rst_n's setup 367 ps off the
+# model's, so the top's views keep the model's figures (doc/integration.rst).
+if {[info exists cfg(views,derated_checks)] && $cfg(views,derated_checks)} {
+  lassign [view_check_arcs $lib_path] lib_lines arcs
+  set data_inputs {}
+  set port_of {}
+  foreach port [all_inputs] {
+    dict set port_of [get_full_name $port] $port
+    if {[get_full_name $port] ni $cfg(design,clocks)} {
+      lappend data_inputs $port
+    }
   }
-}
-set_clock_uncertainty 0 [all_clocks]
-unset_input_delay $data_inputs
-foreach clock_name $cfg(design,clocks) {
-  set_input_delay 0 -clock [get_clocks $clock_name] $data_inputs
-}
-set derates {}
-foreach line [split [exec cat $views/${top}_views.sdc] \n] {
-  if {[string match "set_timing_derate *" [string trim $line]]} {
-    lappend derates $line
+  set_clock_uncertainty 0 [all_clocks]
+  set input_clock ""
+  set arcs [lsort -index 2 $arcs]
+  set derates {}
+  foreach line [split [exec cat $views/${top}_views.sdc] \n] {
+    if {[string match "set_timing_derate *" [string trim $line]]} {
+      lappend derates $line
+    }
   }
+  if {![llength $derates]} {
+    error "views: $views/${top}_views.sdc sets no derate"
+  }
+  unset_timing_derate
+  set worst_match 0.0
+  set worst_arc ""
+  foreach arc $arcs {
+    lassign $arc index pin related type edge value
+    set figure [view_check_figure $pin $related $type $edge]
+    if {abs($figure - $value) >= $worst_match} {
+      set worst_match [expr {abs($figure - $value)}]
+      set worst_arc "$pin $type $edge against $related: [format %.3f $figure] ps, the model's $value"
+    }
+  }
+  if {$worst_match > 0.05} {
+    error "views: without derates the figures differ from the model's by up to [format %.3f $worst_match] ps ($worst_arc)"
+  }
+  foreach line $derates {
+    eval $line
+  }
+  set moved {}
+  foreach arc $arcs {
+    lassign $arc index pin related type edge value
+    set figure [view_check_figure $pin $related $type $edge]
+    lset lib_lines $index [regsub {"[-0-9.eE+]+"} [lindex $lib_lines $index] [format {"%.5f"} $figure]]
+    dict lappend moved $type [expr {$figure - $value}]
+  }
+  set handle [open $lib_path w]
+  puts -nonewline $handle [join $lib_lines \n]
+  close $handle
+  dict for {type shifts} $moved {
+    puts [format "views: %s %s, %d figures with derates, %+.1f to %+.1f ps from the model's" $corner \
+      $type [llength $shifts] [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+  }
+  puts [format "views: %s without derates the figures match the model's within %.3f ps" $corner $worst_match]
 }
-if {![llength $derates]} {
-  error "views: $views/${top}_views.sdc sets no derate"
-}
-unset_timing_derate
-set worst_match 0.0
-foreach arc $arcs {
-  lassign $arc index pin related type edge value
-  set figure [view_check_figure $pin $related $type $edge]
-  set worst_match [expr {max($worst_match, abs($figure - $value))}]
-}
-if {$worst_match > 0.05} {
-  error "views: without derates the figures differ from the model's by up to [format %.3f $worst_match] ps"
-}
-foreach line $derates {
-  eval $line
-}
-set moved {}
-foreach arc $arcs {
-  lassign $arc index pin related type edge value
-  set figure [view_check_figure $pin $related $type $edge]
-  lset lib_lines $index [regsub {"[-0-9.eE+]+"} [lindex $lib_lines $index] [format {"%.5f"} $figure]]
-  dict lappend moved $type [expr {$figure - $value}]
-}
-set handle [open $lib_path w]
-puts -nonewline $handle [join $lib_lines \n]
-close $handle
-dict for {type shifts} $moved {
-  puts [format "views: %s %s, %d figures with derates, %+.1f to %+.1f ps from the model's" $corner \
-    $type [llength $shifts] [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
-}
-puts [format "views: %s without derates the figures match the model's within %.3f ps" $corner $worst_match]
 
 # One abstract serves every corner. Its M6 obstruction is left out, so that
 # M6 shows only the supply pins: the top closes M6 over the block itself,
