@@ -129,11 +129,11 @@ table says otherwise.
      - ``eco.odb``
      - ``eco.spef``, ``eco_vt.odb``
    * - ``eco_fix`` (top only)
-     - ``flow/extract.tcl``, ``flow/eco_fix.tcl``
+     - ``flow/extract.tcl``, ``flow/eco_fix.tcl``, ``flow/eco_route.tcl``
      - ``eco_vt.odb``
      - ``eco_vt.spef``, ``eco_fix.odb``
    * - ``eco_trim`` (top only)
-     - ``flow/extract.tcl``, ``flow/eco_trim.tcl``
+     - ``flow/extract.tcl``, ``flow/eco_trim.tcl``, ``flow/eco_route.tcl``
      - ``eco_fix.odb``
      - ``eco_fix.spef``, ``eco_trim.odb``
    * - ``final``
@@ -289,7 +289,8 @@ except clock nets and nets driven by an input port. Setup and then hold are
 repaired to their margins, and only the nets with a pin on a new or resized cell
 lose their wires and are routed again. Where the router stops on a pin without an
 access point, that pin's net loses its wires too and the router runs again, up to
-four times.
+four times. That legalising and routing step is one procedure in
+``flow/eco_route.tcl``, which ``eco_trim`` calls too.
 
 The stage has a history. Routing every net again had moved the top's setup by
 130 ps and its hold by 20 ps (``runs/021_bank_eco_signoff.rst``), and on the
@@ -319,7 +320,10 @@ Final database, GDS and views
 than ``tap_data\[0\]``) on a private copy of the database, since renaming them in
 place crashed the SPEF reader. It writes the database, DEF and netlist before the
 extraction, which drops the router's patches, and then extracts ``final.spef`` and
-reports timing on it.
+reports timing on it, with the reset pins' shift budgets of the ECO stages
+(``apply_shift_reset_budgets``): without them the top's report timed
+``fabric_rst_n`` through the reset synchroniser's test-mode bypass and read
+-18.4 ps where the ECO stages read +44.8 ps (``runs/025_bank_port_skew_eco.rst``).
 
 ``flow/stream_gds.py`` streams the DEF with KLayout and puts the kit's cell layouts
 in place of the LEF views. It runs under ``$PYTHON_EXE`` from the environment, the
@@ -333,6 +337,17 @@ counted into each arc, and the database's SPEF where there is one (placement
 estimates with ideal clocks otherwise). The abstract comes from the SS session
 without its M6 obstruction, for the reason given in :doc:`integration` (Slice
 abstract).
+
+A level's ``[views]`` section sets two more things, both used by the slice
+(:doc:`integration`, Timing views and on-chip variation). ``clock_slew`` is the
+slew put on the clock ports for each corner, since the model's setup and hold
+figures are scalars taken at that slew. ``derated_checks`` has each input's setup
+and hold figures timed again with the SDC's derates, which ``write_timing_model``
+leaves out: with input delay 0 and no uncertainty, hold is the negated slack
+through the port and setup the period less it. The same sums without the
+derates must first give the model's own figures within 0.05 ps, or the stage
+stops; run once with the derates left in for that step, it stopped on a 24.9 ps
+difference at FF (``runs/026_slice_view_clock_slew.rst``).
 
 The top level
 -------------

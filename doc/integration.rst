@@ -43,6 +43,39 @@ built the top's LEF and Liberty yet. Two points need care when they are:
   arrival at the block's registers. A chip-level run without that file needs the
   budgets written as fixed delays.
 
+Timing views and on-chip variation
+----------------------------------
+
+Each Liberty view is written by OpenROAD's ``write_timing_model``, one corner a
+session, from the functional SDC without its input driving cell
+(``flow/views.tcl``). Two properties of that command matter to whoever times the
+block from its views:
+
+* Its setup and hold figures are scalars taken at the slew that the SDC gives the
+  clock port. With no driving cell that slew is 0 ps, and the top's tree reaches
+  a slice's clock pin with 85 to 107 ps. The slice's views are therefore written
+  with the clock slew of ``[views] clock_slew`` in ``flow/tcm_slice.toml`` (110,
+  105 and 105 ps at SS, TT and FF), and ``scripts/clock_report.tcl`` fails the top
+  if a slice clock pin is slower than that at SS or FF. At FF the 95 ps clock input
+  raised ``tap_data[0]``'s hold figure by 11.3 ps.
+* It leaves the SDC's derates (5% early and late on cells and wires, 10% on the
+  SRAMs) out of the inputs' setup and hold figures: they come out the same with
+  and without them. A parent reading the view applies its own derates to the
+  clock-to-output arcs, which are cell delays there, but not to those figures. For
+  the slice, ``flow/views.tcl`` times each input's figures again in the same
+  session with the derates (``[views] derated_checks``), after checking that the
+  same sums without them give the model's figures to 0.05 ps. The derates add 13.6
+  to 22.8 ps to the hold figures at FF and 21.7 to 36.6 ps at SS
+  (``runs/026_slice_view_clock_slew.rst``).
+
+The top's own views are written with neither: a chip that times ``tcm_bank`` from
+its Liberty reads its inputs' setup and hold without the block's internal
+variation and at an ideal clock input, and needs its own margin there or a flat
+run. On the top the re-timing above does not give the model's figures without
+derates: at FF ``core_rst_n``'s setup read 120.1 ps against the model's -247.3 ps,
+timed through the port and also into registers only. The cause is not found, and
+the re-timing is left off there.
+
 Pins
 ----
 

@@ -136,10 +136,11 @@ proc view_check_figure {pin related type edge} {
   return [expr {[get_property $clock period] - $worst}]
 }
 
-# A level's [views] derated_checks turns this on. The slice has one clock and
-# no path from an input to an output; on the top the slack through a port
-# also counts its paths to outputs and read core_rst_n's setup 367 ps off the
-# model's, so the top's views keep the model's figures (doc/integration.rst).
+# A level's [views] derated_checks turns this on. On the slice every figure
+# matches the model's without derates. On the top core_rst_n's setup read
+# 120.1 ps against the model's -247.3 ps at FF, through the port and also into
+# registers only, so the top's views keep the model's figures
+# (doc/integration.rst).
 if {[info exists cfg(views,derated_checks)] && $cfg(views,derated_checks)} {
   lassign [view_check_arcs $lib_path] lib_lines arcs
   set data_inputs {}
