@@ -234,3 +234,21 @@ estimates.
      - 0
      - routing pass; sign-off DRC pass
      - die 215,752 um2, 275.08 mW
+   * - ``026_slice_view_clock_slew``
+     - tcm_bank
+     - slice views with clock slew and derates; top rebuilt from synthesis, ``signoff run``
+     - +8.1 at sign-off
+     - 0
+     - +9.9 SS, +12.5 TT, +8.1 FF
+     - 0
+     - routing pass; sign-off DRC pass
+     - die 215,752 um2, 274.39 mW
+   * - ``026_slice_view_clock_slew`` (floorplan trial)
+     - tcm_bank
+     - the same with the reset bypass gates in their columns, to routing (4 threads)
+     - +6.4 at global route, -44.8 routed
+     - n/a
+     - -31.5 SS, -40.3 FF routed
+     - 0
+     - 1 routing violation left
+     - n/a

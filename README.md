@@ -21,7 +21,11 @@ After the release, the top's chain gained two last ECO steps, run on the
 release build from its Vt ECO on (commit `d23c246`,
 `runs/025_bank_port_skew_eco.rst`): its sign-off now passes port skew, setup
 and hold, and `SIGNOFF OPEN` is what is left there (slew and the slice's
-verdict, both listed). The RTL was frozen at commit `32ceb34`; one later
+verdict, both listed). The slice's views then gained its clock slew and its
+own derates, and the top was built again on them from synthesis (commit
+`c6f7458`, run at `1670b66`, `runs/026_slice_view_clock_slew.rst`): its sign-off is `SIGNOFF
+OPEN` with setup +8.1 ps and hold +8.1 ps, and flat timing now passes hold
+into the slices. The RTL was frozen at commit `32ceb34`; one later
 change (a registered copy of the fabric reset in each through-bus column) is
 listed with its reason in `doc/specification.rst`, section RTL freeze.
 
@@ -29,7 +33,8 @@ listed with its reason in `doc/specification.rst`, section RTL freeze.
 
 Each figure names the run record in `runs/` that made it; the record names the
 commit. `023` is the release run; `025` is the release build with the top's two
-new ECO steps.
+new ECO steps; `026` is the top rebuilt from synthesis on the slice's new views
+(the slice is still the release slice).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -47,16 +52,17 @@ new ECO steps.
 | Slice scan shift | every chain | 8 of 8 chains, 16,015 flops | `runs/023_release_1_0.rst` |
 | Slice SLVT share | at most 28% | 4.4% | `runs/023_release_1_0.rst` |
 | Slice clock insertion, SS | reported | 347.3 to 427.9 ps (`doc/tables.rst`) | `runs/023_release_1_0.rst` |
-| Top routing | no overflow, no violation | routing check pass | `runs/025_bank_port_skew_eco.rst` |
-| Top setup / hold at sign-off | >= 0 | setup +3.2 ps; hold +3.2 ps (SS), pass at every corner in both modes | `runs/025_bank_port_skew_eco.rst` |
-| Top port skew, clock slew | 50 ps | `fabric_clk` 43.7 / 47.0 / 49.7 ps at SS / TT / FF, `core_clk` 26.4 ps at SS; clock slew pass | `runs/025_bank_port_skew_eco.rst` |
-| Top slew | 320 ps | 46 pins over at SS (worst 366.5 ps), none at TT or FF | `runs/025_bank_port_skew_eco.rst` |
-| Top DRC, LVS, equivalence, power, IR, gate-level simulation, exceptions, crossings | locked limits | pass; 275.08 mW with the four slices | `runs/025_bank_port_skew_eco.rst` |
-| Top scan shift | every chain | 40 of 40 chains, 69,895 flops | `runs/025_bank_port_skew_eco.rst` |
-| Top unit R and C of the estimates | within 5% of extraction | R within 0.1%; C +10.2% M2, +7.8% M4, others within 4.5% | `runs/025_bank_port_skew_eco.rst` |
-| Stage margins | at most 20 ps above sign-off | slice +32.1 / +28.9 / +16.8 ps (`023`), top +113.1 (+151.4 shift) / +3.1 / -5.6 ps (`025`) (placement / clock tree / global route) | `runs/023_release_1_0.rst`, `runs/025_bank_port_skew_eco.rst` |
-| Flat timing, both levels | setup and hold >= 0 | setup -18.4 ps SS (the slices' own path), hold -9.0 ps FF in both modes (55 endpoints into the slices) | `runs/025_bank_port_skew_eco.rst` |
-| Hand-off views | build and read back | both levels from the release build, read back by KLayout, OpenROAD and `sta` (the top's after the run; see the record) | `runs/023_release_1_0.rst` |
+| Top routing | no overflow, no violation | routing check pass | `runs/026_slice_view_clock_slew.rst` |
+| Top setup / hold at sign-off | >= 0 | setup +8.1 ps; hold +9.9 / +12.5 / +8.1 ps (SS / TT / FF), pass in both modes | `runs/026_slice_view_clock_slew.rst` |
+| Top port skew, clock slew | 50 ps | `fabric_clk` 33.3 / 28.1 / 26.5 ps at SS / TT / FF, `core_clk` 35.8 / 35.8 / 35.9 ps; clock slew pass | `runs/026_slice_view_clock_slew.rst` |
+| Top slew | 320 ps | 32 pins over at SS (worst 348.6 ps), 1 at TT and 1 at FF (`fabric_clk`'s root buffer) | `runs/026_slice_view_clock_slew.rst` |
+| Top DRC, LVS, equivalence, power, IR, gate-level simulation, exceptions, crossings | locked limits | pass; 274.39 mW with the four slices | `runs/026_slice_view_clock_slew.rst` |
+| Top scan shift | every chain | 40 of 40 chains, 69,895 flops | `runs/026_slice_view_clock_slew.rst` |
+| Top unit R and C of the estimates | within 5% of extraction | R within 0.1%; C +8.5% M2, +7.9% M4, others within 2.0% | `runs/026_slice_view_clock_slew.rst` |
+| Stage margins | at most 20 ps above sign-off | slice +32.1 / +28.9 / +16.8 ps (`023`), top +97.2 (+194.5 shift) / -6.4 / -91.6 ps (`026`) (placement / clock tree / global route) | `runs/023_release_1_0.rst`, `runs/026_slice_view_clock_slew.rst` |
+| Flat timing, both levels | setup and hold >= 0 | setup -18.8 ps SS (8 endpoints, all inside the slices); hold passes at SS and FF in both modes (+2.5 ps FF) | `runs/026_slice_view_clock_slew.rst` |
+| Slices' clock pins against their views | at most 110 / 105 ps (SS / FF) | 112.1 / 106.8 ps on `u_slice0`, 111.3 / 105.9 ps on `u_slice2` | `runs/026_slice_view_clock_slew.rst` |
+| Hand-off views | build and read back | both levels, read back by KLayout, OpenROAD and `sta` | `runs/026_slice_view_clock_slew.rst` |
 | Slice cells | plan 22,000, limits' `cells = 44000` | 64,754 at synthesis (the event queue in flops; see the specification) | `runs/023_release_1_0.rst` |
 | Channel between slices | at most 12 um | 10.26 um | `runs/023_release_1_0.rst` |
 | No unknown control output after reset | none | none | `runs/023_release_1_0.rst` |
@@ -73,44 +79,48 @@ release 1.0 with its record, and for the slice every sign-off check but setup on
 2 endpoints and slew.
 
 Open, each with its figure in `signoff/pending` (from `runs/023_release_1_0.rst`
-and, for the top, `runs/025_bank_port_skew_eco.rst`):
+and, for the top, `runs/026_slice_view_clock_slew.rst`):
 
 - Slice setup -27.8 ps on 2 endpoints, every cell on them already SLVT, and 18
   pins over the 320 ps slew limit at SS. Routing every net again after the
   ECO's repair gives back the long host and snapshot read paths, so the Vt ECO,
   which moves no wire, takes the last step. Three attempts (`012`, `019`,
   `023`) missed it.
-- Top: 46 pins over the 320 ps slew limit at SS, none at TT or FF
-  (`runs/025_bank_port_skew_eco.rst`). 44 are the first buffers on input ports'
-  nets, almost all tap inputs, whose ports lie under the slices with no site
-  near them for a buffer. The other 2 are buffers that the last ECO put halfway
-  along through-bus wires. `fabric_clk`'s port skew, met
-  there by resizing clock buffers, has 0.3 ps to spare at FF.
-- Flat timing of both levels: setup -18.4 ps (the slices' own path) and hold
-  -9.0 ps at FF on 55 endpoints (the tap's second stage into the slices' front
-  registers). Flat timing reads hold there 17 to 27 ps worse than the top reads
-  it through the slices' views; 25 ps more hold uncertainty at the slices'
-  clock pins put 658 buffers on the tap nets and stalled the router.
+- Top: 32 pins over the 320 ps slew limit at SS, 1 at TT and 1 at FF. 22 are
+  the first loads on tap inputs' nets, whose ports lie under the slices with no
+  site near them for a buffer; 7 sit just over on one 113-load net that the last
+  ECO's halfway buffer took over whole; the pin over at every corner is
+  `fabric_clk`'s root buffer at the end of the wire from its port, which the
+  last ECO leaves alone as a clock net. Wide wires on the tap inputs did not
+  route (trial in `026`).
+- Flat timing of both levels: setup -18.8 ps, all inside the slices (the
+  slice's own miss). Hold into the slices passes since the slice's views carry
+  its clock slew and derates (`026`; -9.0 ps before).
+- The slices' clock pins: `u_slice0` and `u_slice2` read 112.1 and 111.3 ps at
+  SS and 106.8 and 105.9 ps at FF, 2 to 5 ps over what the slice's views are
+  written for (`[views] clock_slew`).
 - Stage margins: the slice's placement and clock tree read 32.1 and 28.9 ps
   better than sign-off (bound 20); a slice built with 50 and 40 ps read
   -152.5 ps routed (`runs/021_bank_eco_signoff.rst`), so the margins stay at 40
-  and 30 ps. The top's placement reads 113.1 ps (functional) and 151.4 ps
-  (shift) better than sign-off in `025`; its clock tree and global route are
+  and 30 ps. The top's placement reads 97.2 ps (functional) and 194.5 ps
+  (shift) better than sign-off in `026`; its clock tree and global route are
   within the bound.
 - Estimates: M5's unit C is 5.6% off on the slice (bound 5); the top's M2 and
-  M4 are 10.2% and 7.8% off.
+  M4 are 8.5% and 7.9% off.
 - The ECO stage routes every net again from its guides. The last ECO, which
   routes only the nets it touched, stalled at 934 violations on the slice, so
-  only the top runs it (`runs/022_bank_clock_balance.rst`). The top's final
-  report reads setup -18.4 ps on `fabric_rst_n` paths that exist only through
-  the reset synchroniser's test-mode bypass. Sign-off's functional mode never
-  sees them, and the ECO stages leave them out, but the final report does not.
+  only the top runs it (`runs/022_bank_clock_balance.rst`).
+- The top's own Liberty views keep `write_timing_model`'s setup and hold
+  figures, which leave out the block's internal derates: the re-timing that
+  the slice's views get does not reproduce the model's figures on the top
+  (`doc/integration.rst`).
+- Commit `5c4fcd7` puts each through-bus column's test-mode reset bypass gate
+  into its column's region, after the rebuilt top of `026` found the east one
+  at the spine's centre (-63.5 ps at global route, closed by the ECOs). A build
+  with it reached routing only (+6.4 ps at global route, -44.8 ps routed); the
+  top at HEAD has not been through sign-off.
 - `make signoff` has not run from a clean checkout since the release. The
-  figures of `025` come from the release build with the top's two new steps
-  run on it; a rebuilt top gets a different clock tree, on which the resizing
-  has not been tried. Its hand-off views were not built again.
-- The release run's `make handoff` built only the slice's views (fixed in
-  commit `66c2b64`); the top's were built from the same build after the run.
+  top of `026` was rebuilt from synthesis on the release slice.
 - The slice is about 65,000 cells against the limits' 44,000, because the event
   queue that the rated burst needs is held in flops (the specification gives the
   derivation); the block comes to about 290,000 instances rather than 102,000.
