@@ -366,11 +366,7 @@ The top is built by the same Makefile with ``LEVEL=tcm_bank``. Five things diffe
   the M6 supply pins of the mirrored north slices fall on the pattern of the south
   ones. The script then places the slices, the snapshot SRAM pairs, the pins by
   edge and the register regions of the through bus and the tap stages
-  (``[regions]``). Each through-bus column's region also holds that column's
-  copy of the fabric reset and the test-mode bypass gate that the copy drives:
-  left free, the east column's gate was placed at the spine's centre and the
-  reset ran 230 um west and back (``runs/026_slice_view_clock_slew.rst``).
-  The die's margins west and east of the slices are closed on
+  (``[regions]``). The die's margins west and east of the slices are closed on
   the layers that the slice abstract obstructs, since the router had run four
   tap inputs 165 um along M3 there (``runs/021_bank_eco_signoff.rst``).
 * ``flow/pdn_top.tcl`` takes the place of ``flow/pdn.tcl``. The spine's M6 straps

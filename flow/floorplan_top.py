@@ -415,41 +415,12 @@ members = {
     "through_east": driving_registers(bterm for name, bterm in bterms.items() if name.replace("\\", "").startswith("through_out[")),
 }
 
-def driven_gates(inst):
-    """Logic gates that a register's outputs reach, through inverters and buffers."""
-    found = set()
-    nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
-    for depth in range(4):
-        following = []
-        for net in nets:
-            for iterm in net.getITerms():
-                if not iterm.isInputSignal():
-                    continue
-                load = iterm.getInst()
-                name = load.getMaster().getName()
-                if name.startswith(("INV", "BUF")):
-                    following += [out.getNet() for out in load.getITerms() if out.isOutputSignal() and out.getNet()]
-                elif not name.startswith(("DFF", "SDF", "ICG")):
-                    found.add(load)
-        nets = following
-    return found
-
-
-# Each column's own copy of the fabric reset, and the test-mode bypass that
-# it drives. Left free, the east column's bypass gate sat at the spine's
-# centre, pulled by the test_mode and fabric_rst_n ports, and the reset
-# went 230 um west and back to the column: -63.5 ps at global route
-# (runs/026_slice_view_clock_slew.rst).
+# each column's own copy of the fabric reset
 for column in ("west", "middle", "east"):
     copy = named(f"through_{column}_reset_q")
     if len(copy) != 1:
         raise SystemExit(f"floorplan_top: through_{column}_reset_q matches {len(copy)} registers")
-    gates = driven_gates(next(iter(copy)))
-    if not gates or len(gates) > 4:
-        raise SystemExit(f"floorplan_top: through_{column}_reset_q drives {len(gates)} gates, 1 to 4 expected")
-    members[f"through_{column}"] |= copy | gates
-    print(f"floorplan_top: through_{column} takes its reset copy and the gates it drives: "
-          f"{' '.join(sorted(gate.getName() for gate in gates))}")
+    members[f"through_{column}"] |= copy
 
 for tap in range(4):
     west, east = tap_pins[tap]

@@ -155,16 +155,35 @@ column's reset copy::
 The bypass gate, ``test_mode ? fabric_rst_n : through_east_reset_q``, is fed by
 two ports (``test_mode`` and ``fabric_rst_n``) and by the copy at the east
 edge, and global placement left it at the centre, 230 um from its register and
-its 640 loads. In ``025b`` the same path read +20.2 ps at global route. The ECO and the
-Vt ECO closed it here (+11.0 ps), but it is a placement accident, so commit
-``5c4fcd7`` puts each column's bypass gate into that column's register region
-with its reset copy (``flow/floorplan_top.py``). The top built again from the
-floorplan with that change, at 4 threads beside the sign-off of this run, put
-``_20014_`` at 490.4 189.8, beside its register; global route then read setup
-+6.4 ps and hold +24.4 / +11.3 ps, and routed and extracted -44.8 ps setup and
--31.5 / -40.3 ps hold with 1 routing violation left after 60 passes. Its ECO
-stages had not finished when this record was written, so that build has no
-sign-off; the figures of this record are from the build without the change.
+its 640 loads. In ``025b`` the same path read +20.2 ps at global route. The ECO and
+the Vt ECO closed it here (+11.0 ps), but it is a placement accident.
+
+Commit ``5c4fcd7`` put each column's bypass gate into that column's register
+region with its reset copy (``flow/floorplan_top.py``). The top built again
+from the floorplan with that change, at 4 threads beside the sign-off of this
+run, put ``_20014_`` at 490.4 189.8, beside its register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS; hold WNS at SS / FF
+   * - Global route
+     - +6.4; +24.4 / +11.3 ps
+   * - Routed, extracted
+     - -44.8 (34 endpoints); -31.5 / -40.3 ps, 1 routing violation left after
+       60 passes
+   * - ECO, extracted
+     - -35.3 (7); -3.3 / -15.3 ps
+   * - Vt ECO
+     - +11.5; -3.3 / -15.3 ps (24 endpoints at FF)
+
+Its clock tree came out worse at the ports: ``eco_fix`` found ``fabric_clk``'s
+port registers up to +117.0 ps from their mean (+41.9 ps on this run's build),
+and after 7 resizings they stood at +101.1 ps, against a band of 30 ps and
+sign-off's 50 ps. Its routing pass had 488 violations left when the trial was
+stopped for this record. Whether the regions caused the spread is not known,
+so the change is taken back, and the top at HEAD builds this run's top.
 
 Sign-off
 --------

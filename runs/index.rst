@@ -245,10 +245,10 @@ estimates.
      - die 215,752 um2, 274.39 mW
    * - ``026_slice_view_clock_slew`` (floorplan trial)
      - tcm_bank
-     - the same with the reset bypass gates in their columns, to routing (4 threads)
-     - +6.4 at global route, -44.8 routed
+     - the same with the reset bypass gates in their columns, through the Vt ECO (4 threads; taken back)
+     - +6.4 at global route, -44.8 routed, +11.5 after the Vt ECO
      - n/a
-     - -31.5 SS, -40.3 FF routed
+     - -3.3 SS, -15.3 FF after the Vt ECO; ``fabric_clk`` port registers up to +101.1 ps from the mean
      - 0
-     - 1 routing violation left
+     - stopped in ``eco_fix``'s routing
      - n/a

@@ -114,11 +114,11 @@ and, for the top, `runs/026_slice_view_clock_slew.rst`):
   figures, which leave out the block's internal derates: the re-timing that
   the slice's views get does not reproduce the model's figures on the top
   (`doc/integration.rst`).
-- Commit `5c4fcd7` puts each through-bus column's test-mode reset bypass gate
-  into its column's region, after the rebuilt top of `026` found the east one
-  at the spine's centre (-63.5 ps at global route, closed by the ECOs). A build
-  with it reached routing only (+6.4 ps at global route, -44.8 ps routed); the
-  top at HEAD has not been through sign-off.
+- The through bus's east reset bypass gate was placed at the spine's centre
+  in `026` (-63.5 ps at global route, closed by the ECOs). Putting the gates
+  into their columns' regions (commit `5c4fcd7`, taken back) gave +6.4 ps at
+  global route, but that build's `fabric_clk` port registers spread to +101 ps
+  from their mean after `eco_fix`, for a cause not yet known (`026`).
 - `make signoff` has not run from a clean checkout since the release. The
   top of `026` was rebuilt from synthesis on the release slice.
 - The slice is about 65,000 cells against the limits' 44,000, because the event
