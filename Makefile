@@ -138,10 +138,10 @@ route: groute
 # rewrites the wires that it measures.
 ECO_LEVELS = tcm_slice tcm_bank
 # levels whose chain ends with the last, incremental ECO (flow/eco_fix.tcl)
-# and its Vt swaps (flow/eco_trim.tcl).
-# The slice's stalled in detailed routing among the kept wires
-# (runs/022_bank_clock_balance.rst), so it ends with the Vt ECO.
-ECO_FIX_LEVELS = tcm_bank
+# and its Vt swaps (flow/eco_trim.tcl). The slice's routes every net again
+# ([eco_fix] reroute_all), since routing its changed nets among the kept
+# wires did not converge (runs/022_bank_clock_balance.rst).
+ECO_FIX_LEVELS = tcm_bank tcm_slice
 FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_FIX_LEVELS)),eco_trim,$(if $(filter $(LEVEL),$(ECO_LEVELS)),eco_vt,route))
 
 eco: route

@@ -128,11 +128,11 @@ table says otherwise.
      - ``flow/extract.tcl``, ``flow/eco_vt.tcl``
      - ``eco.odb``
      - ``eco.spef``, ``eco_vt.odb``
-   * - ``eco_fix`` (top only)
+   * - ``eco_fix``
      - ``flow/extract.tcl``, ``flow/eco_fix.tcl``, ``flow/eco_route.tcl``
      - ``eco_vt.odb``
      - ``eco_vt.spef``, ``eco_fix.odb``
-   * - ``eco_trim`` (top only)
+   * - ``eco_trim``
      - ``flow/extract.tcl``, ``flow/eco_trim.tcl``, ``flow/eco_route.tcl``
      - ``eco_fix.odb``
      - ``eco_fix.spef``, ``eco_trim.odb``
@@ -277,7 +277,7 @@ hold 14 ps better than sign-off (``runs/021_bank_eco_signoff.rst``).
 ``flow/eco_vt.tcl`` then moves the cells of paths under ``[eco_vt] setup_margin``
 to a faster Vt of the same footprint, which moves no wire.
 
-``flow/eco_fix.tcl`` runs at the levels listed in ``ECO_FIX_LEVELS`` (the top) and
+``flow/eco_fix.tcl`` runs at the levels listed in ``ECO_FIX_LEVELS`` (both) and
 fixes what is left on the Vt ECO's extraction. First the clock buffers above port
 registers more than ``[eco_fix] port_band`` from their clock's mean at SS are
 resized, one at a time, each to the size of the kit's clock buffer list that most
@@ -301,7 +301,14 @@ repaired to their margins, and only the nets with a pin on a new or resized cell
 lose their wires and are routed again. Where the router stops on a pin without an
 access point, that pin's net loses its wires too and the router runs again, up to
 four times. That legalising and routing step is one procedure in
-``flow/eco_route.tcl``, which ``eco_trim`` calls too.
+``flow/eco_route.tcl``, which ``eco_trim`` calls too. With ``[eco_fix]
+reroute_all`` (the slice) every wire is removed after the incremental global
+route and the detailed router routes every net again from its guides. The
+slice's ``[eco_fix]`` resizes no port clock buffer (``port_band = 0``: its port
+skew passes) and splits nets over 280 ps; on the Vt-ECO database of
+``runs/027_top_slew_eco.rst`` it took the slice from 18 slew pins at SS to none
+at sign-off and its setup from -27.8 to -7.7 ps, where splitting nets over
+250 ps added 109 buffers and left -75.4 ps.
 
 The stage has a history. Routing every net again had moved the top's setup by
 130 ps and its hold by 20 ps (``runs/021_bank_eco_signoff.rst``), and on the
@@ -311,10 +318,10 @@ for a while. The tree stage's balance moves whole tree levels and left
 ``fabric_clk``'s port skew at 70.1 ps in the release run; resizing on the
 extraction took it to 43.7 ps at SS and 49.7 ps at FF
 (``runs/025_bank_port_skew_eco.rst``). On the slice, routing 92 nets among the
-kept wires stopped at 934 violations after 60 passes, so the slice's chain ends
-at ``eco_vt``.
+kept wires stopped at 934 violations after 60 passes, so the slice's chain ended
+at ``eco_vt`` until its ``eco_fix`` routed every net again.
 
-``flow/eco_trim.tcl`` is the top's last touch, on ``eco_fix``'s extraction. Cells
+``flow/eco_trim.tcl`` is each level's last touch, on ``eco_fix``'s extraction. Cells
 of paths under ``[eco_trim] setup_margin`` move to a faster Vt and cells of paths
 under ``hold_margin`` to a slower one where their own setup keeps the margin,
 which moves no wire. A hold miss that no swap reaches gets a hold buffer beside

@@ -41,6 +41,20 @@ proc eco_legalise_and_route {stage before} {
   }
   puts "$stage: [llength $new_cells] new or resized cells, wires of [dict size $touched] nets removed"
   global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
+  # Where routing among the kept wires does not converge (the slice's 92
+  # nets stopped at 934 violations after 60 passes in
+  # runs/022_bank_clock_balance.rst), every wire goes and the detailed
+  # router follows the global routes of all nets
+  if {[info exists cfg($stage,reroute_all)] && $cfg($stage,reroute_all)} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "$stage: wires of all $destroyed nets removed"
+  }
 
   set fill_cells {}
   foreach cell $tech(fill_cells) {

@@ -161,7 +161,7 @@ that need not wait for the flow beside it, on `SIDE_THREADS` (default 6).
 |---|---|
 | `make LEVEL=tcm_slice place` | the slice through synthesis, floorplan, grid, scan flops and placement in `build/tcm_slice/` |
 | `make LEVEL=tcm_slice check` | the placement reports, the floorplan check and the flow gate |
-| `make LEVEL=tcm_slice cts` | the clock tree, scan stitching and repair (`groute`, `route`, `eco`, `eco_vt`, `final`, `gds` follow; the top adds `eco_fix` and `eco_trim` before `final`) |
+| `make LEVEL=tcm_slice cts` | the clock tree, scan stitching and repair (`groute`, `route`, `eco`, `eco_vt`, `eco_fix`, `eco_trim`, `final`, `gds` follow) |
 | `python3 scripts/four_state.py` | the four-state simulation after reset |
 | `make LEVEL=tcm_bank place` | the top level on the slice's views |
 | `make signoff` | every level to GDS, `signoff run` on each, and the own checks (hours) |
