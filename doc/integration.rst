@@ -53,9 +53,10 @@ block from its views:
 
 * Its setup and hold figures are scalars taken at the slew that the SDC gives the
   clock port. With no driving cell that slew is 0 ps, and the top's tree reaches
-  a slice's clock pin with 85 to 107 ps. The slice's views are therefore written
-  with the clock slew of ``[views] clock_slew`` in ``flow/tcm_slice.toml`` (110,
-  105 and 105 ps at SS, TT and FF), and ``scripts/clock_report.tcl`` fails the top
+  a slice's clock pin with 78 to 112 ps (``runs/027_top_slew_eco.rst``). The
+  slice's views are therefore written with the clock slew of ``[views]
+  clock_slew`` in ``flow/tcm_slice.toml`` (115, 110 and 110 ps at SS, TT and FF),
+  and ``scripts/clock_report.tcl`` fails the top
   if a slice clock pin is slower than that at SS or FF. At FF the 95 ps clock input
   raised ``tap_data[0]``'s hold figure by 11.3 ps.
 * It leaves the SDC's derates (5% early and late on cells and wires, 10% on the

@@ -279,3 +279,30 @@ estimates.
      - 0
      - routing pass; sign-off DRC pass (280 ps)
      - die 39,676 um2, 55.98 mW (280 ps)
+   * - ``028_slice_eco_fix``
+     - tcm_slice
+     - ``make signoff`` at ``3e92f75`` in ``027``'s build: ``eco_fix`` routing every net again and ``eco_trim`` in the chain, ``signoff run``
+     - -7.7 at sign-off (2 endpoints)
+     - -12.5
+     - +26.7 SS, +8.5 FF
+     - 0
+     - routing pass; sign-off DRC pass
+     - die 39,676 um2, 55.98 mW
+   * - ``028_slice_eco_fix``
+     - tcm_bank
+     - the same run, top from synthesis on the slice's new views, ``signoff run``
+     - +19.9 at sign-off
+     - 0
+     - +21.8 SS, +13.8 TT, +4.9 FF
+     - 0
+     - routing pass; sign-off DRC pass
+     - die 215,752 um2, 274.15 mW
+   * - ``028_slice_eco_fix`` (trials)
+     - both
+     - slice: SRAM clock buffer halfway (by hand); top: tap wires kept on their tracks by blockages (routed top by hand; grid stage on a branch)
+     - slice -24.8 routed; top trials not routed to the end
+     - n/a
+     - slice +26.6 SS, -3.8 FF
+     - top: 3,050 and 24 at global route
+     - n/a
+     - n/a

@@ -10,7 +10,7 @@ interrupts and carries another block's 640-bit through bus from west to east.
 The block holds 36 SRAM macros. The specification, interface, integration notes,
 hand-off views and the flow are described in `doc/`.
 
-![tcm_bank final layout of run 027: four slices, the spine with its four snapshot SRAMs, the tap inputs' wires over the south slices](runs/img/tcm_bank_final_027.png)
+![tcm_bank final layout of run 028: four slices, the spine with its four snapshot SRAMs, the tap inputs' wires over the south slices](runs/img/tcm_bank_final_028.png)
 
 Release 1.0 is commit `4b1a3b9`: one `make signoff` from a clean checkout of it
 built both levels from RTL to GDS in 5 h 17 min (`runs/023_release_1_0.rst`;
@@ -25,13 +25,19 @@ verdict, both listed). The slice's views then gained its clock slew and its
 own derates, and the top was built again on them from synthesis (commit
 `c6f7458`, run at `1670b66`, `runs/026_slice_view_clock_slew.rst`): its sign-off is `SIGNOFF
 OPEN` with setup +8.1 ps and hold +8.1 ps, and flat timing now passes hold
-into the slices. The latest build is one `make signoff` from a clean checkout
+into the slices. Run `027` was one `make signoff` from a clean checkout
 of commit `02250f4`, whose top ran the scripts of `1f00319` (a fix to the last
 ECO, pulled in before the top reached it), in 4 h 49 min at 8 threads
 (`runs/027_top_slew_eco.rst`). The slice came out figure for figure as in the
 release, and the top, with the last ECO's new clock-trunk buffer, load groups
 and output-driver sizing, reads `SIGNOFF OPEN` with setup +7.2 ps, hold
-+6.7 ps and 23 slew pins, all at SS. The RTL was frozen at commit `32ceb34`; one later
++6.7 ps and 23 slew pins, all at SS. The latest build is `make signoff` at
+commit `3e92f75` in that build folder (`runs/028_slice_eco_fix.rst`): the
+slice's chain now ends with the last ECO, which routes every net again, and
+its sign-off reads setup -7.7 ps on 2 endpoints and no slew pin; the top,
+built again from synthesis on the slice's new views, reads setup +19.9 ps,
+hold +4.9 ps and 11 slew pins at SS, and flat timing of both levels and the
+slices' clock pins pass. The RTL was frozen at commit `32ceb34`; one later
 change (a registered copy of the fabric reset in each through-bus column) is
 listed with its reason in `doc/specification.rst`, section RTL freeze.
 
@@ -42,7 +48,8 @@ commit. `023` is the release run; `025` is the release build with the top's two
 new ECO steps; `026` is the top rebuilt from synthesis on the slice's new views
 (the slice is still the release slice); `027` is one `make signoff` from a
 clean checkout, which rebuilt the slice of `023` unchanged and the top with
-the last ECO's new steps.
+the last ECO's new steps; `028` built the slice from its Vt ECO on with the
+last ECO in its chain, and the top again from synthesis.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -52,25 +59,25 @@ the last ECO's new steps.
 | Mutants, slice, as a release counts them | 85% of 30, 70% of 20 in control | 27 of 30 (90.0%), 100% in control | `runs/024_mutant_tests.rst` |
 | Coverage, slice | 90% of lines and branches | 100.0% lines, 99.5% branches | `runs/023_release_1_0.rst` |
 | Slice utilisation and outline | 53%, about 1.5:1, die at most 39,677 um2 | 53.4%, 1.487:1, 242.892 x 163.350 um (39,676 um2) | `runs/023_release_1_0.rst` |
-| Slice routing, DRC, LVS | clean | routing, DRC and LVS pass | `runs/023_release_1_0.rst` |
-| Slice setup / hold at sign-off | >= 0 | setup -27.8 ps (2 endpoints); hold pass | `runs/023_release_1_0.rst` |
-| Slice slew, port skew, clock slew | locked limits | 18 pins over 320 ps at SS (worst 360 ps); port skew and clock slew pass | `runs/023_release_1_0.rst` |
-| Slice power, IR, gate-level simulation | locked limits | pass; 55.99 mW | `runs/023_release_1_0.rst` |
-| Slice unit R and C of the estimates | within 5% of extraction | R within 0.1%; C within 2.8% on M2 to M4, 5.6% on M5 | `runs/023_release_1_0.rst` |
-| Slice scan shift | every chain | 8 of 8 chains, 16,015 flops | `runs/023_release_1_0.rst` |
+| Slice routing, DRC, LVS | clean | routing, DRC and LVS pass | `runs/028_slice_eco_fix.rst` |
+| Slice setup / hold at sign-off | >= 0 | setup -7.7 ps (2 endpoints, `u_level_state3` read data); hold +8.5 ps at FF, pass | `runs/028_slice_eco_fix.rst` |
+| Slice slew, port skew, clock slew | locked limits | no pin over 320 ps at any corner; port skew and clock slew pass | `runs/028_slice_eco_fix.rst` |
+| Slice power, IR, gate-level simulation | locked limits | pass; 55.98 mW | `runs/028_slice_eco_fix.rst` |
+| Slice unit R and C of the estimates | within 5% of extraction | R within 0.1%; C within 2.8% on M2 to M4, 5.4% on M5 | `runs/028_slice_eco_fix.rst` |
+| Slice scan shift | every chain | 8 of 8 chains, 16,015 flops | `runs/028_slice_eco_fix.rst` |
 | Slice SLVT share | at most 28% | 4.4% | `runs/023_release_1_0.rst` |
 | Slice clock insertion, SS | reported | 347.3 to 427.9 ps (`doc/tables.rst`) | `runs/023_release_1_0.rst` |
-| Top routing | no overflow, no violation | routing check pass | `runs/027_top_slew_eco.rst` |
-| Top setup / hold at sign-off | >= 0 | setup +7.2 ps; hold +9.7 / +11.7 / +6.7 ps (SS / TT / FF), pass in both modes | `runs/027_top_slew_eco.rst` |
-| Top port skew, clock slew | 50 ps | `fabric_clk` 38.0 / 28.7 / 27.0 ps at SS / TT / FF, `core_clk` 35.1 / 35.1 / 35.2 ps; clock slew pass | `runs/027_top_slew_eco.rst` |
-| Top slew | 320 ps | 23 pins over at SS (worst 348.6 ps), all first loads of input ports' nets; none at TT and FF | `runs/027_top_slew_eco.rst` |
-| Top DRC, LVS, equivalence, power, IR, gate-level simulation, exceptions, crossings | locked limits | pass; 274.39 mW with the four slices | `runs/027_top_slew_eco.rst` |
-| Top scan shift | every chain | 40 of 40 chains, 69,895 flops | `runs/027_top_slew_eco.rst` |
-| Top unit R and C of the estimates | within 5% of extraction | R within 0.1%; C +8.5% M2, +8.0% M4, others within 2.4% | `runs/027_top_slew_eco.rst` |
-| Stage margins | at most 20 ps above sign-off | slice +32.1 / +28.9 / +16.8 ps, top +98.1 (+192.6 shift) / -5.5 / -90.7 ps (placement / clock tree / global route) | `runs/027_top_slew_eco.rst` |
-| Flat timing, both levels | setup and hold >= 0 | setup -18.8 ps SS (7 endpoints, all inside the slices); hold passes at SS and FF in both modes (+2.5 ps FF) | `runs/027_top_slew_eco.rst` |
-| Slices' clock pins against their views | at most 110 / 105 ps (SS / FF) | 112.1 / 106.8 ps on `u_slice0`, 111.2 / 105.9 ps on `u_slice2` | `runs/027_top_slew_eco.rst` |
-| Hand-off views | build and read back | both levels, read back by KLayout, OpenROAD and `sta` | `runs/027_top_slew_eco.rst` |
+| Top routing | no overflow, no violation | routing check pass | `runs/028_slice_eco_fix.rst` |
+| Top setup / hold at sign-off | >= 0 | setup +19.9 ps; hold +21.8 / +13.8 / +4.9 ps (SS / TT / FF), pass in both modes | `runs/028_slice_eco_fix.rst` |
+| Top port skew, clock slew | 50 ps | `fabric_clk` 27.3 / 24.9 / 23.9 ps at SS / TT / FF, `core_clk` 27.8 / 28.1 / 28.3 ps; clock slew pass | `runs/028_slice_eco_fix.rst` |
+| Top slew | 320 ps | 11 pins over at SS (worst 350.0 ps), all first loads of tap inputs; none at TT and FF | `runs/028_slice_eco_fix.rst` |
+| Top DRC, LVS, equivalence, power, IR, gate-level simulation, exceptions, crossings | locked limits | pass; 274.15 mW with the four slices | `runs/028_slice_eco_fix.rst` |
+| Top scan shift | every chain | 40 of 40 chains, 69,895 flops | `runs/028_slice_eco_fix.rst` |
+| Top unit R and C of the estimates | within 5% of extraction | R within 0.1%; C +5.6% M2, others within 4.3% | `runs/028_slice_eco_fix.rst` |
+| Stage margins | at most 20 ps above sign-off | slice +12.0 (-17.3 shift) / +8.8 / -3.3 ps, top -17.3 (+63.9 shift) / -9.4 / -1.3 ps (placement / clock tree / global route) | `runs/028_slice_eco_fix.rst` |
+| Flat timing, both levels | setup and hold >= 0 | pass: setup +3.2 ps SS, hold +3.5 ps FF (+9.6 ps shift) | `runs/028_slice_eco_fix.rst` |
+| Slices' clock pins against their views | at most 115 / 110 ps (SS / FF) | pass: 107.4 / 102.4 ps worst | `runs/028_slice_eco_fix.rst` |
+| Hand-off views | build and read back | both levels, read back by KLayout, OpenROAD and `sta` | `runs/028_slice_eco_fix.rst` |
 | Slice cells | plan 22,000, limits' `cells = 44000` | 64,754 at synthesis (the event queue in flops; see the specification) | `runs/023_release_1_0.rst` |
 | Channel between slices | at most 12 um | 10.26 um | `runs/023_release_1_0.rst` |
 | No unknown control output after reset | none | none | `runs/023_release_1_0.rst` |
@@ -83,49 +90,40 @@ The correlation, stage-margin and clock tables of the release run are in
 Closed: the specification, the RTL of both levels, the reference model and the
 self-checking testbench, the constraints of both levels in both modes, the flow
 from synthesis to GDS with its ECO stages, the hand-off views (`make handoff`),
-release 1.0 with its record, and for the slice every sign-off check but setup on
-2 endpoints and slew.
+release 1.0 with its record, flat timing of both levels, the slices' clock pins
+against their views, and for the slice every sign-off check but setup on
+2 endpoints.
 
-Open, each with its figure in `signoff/pending` (from `runs/027_top_slew_eco.rst`,
-whose slice is the release slice of `runs/023_release_1_0.rst` figure for
-figure):
+Open, each with its figure in `signoff/pending` (from `runs/028_slice_eco_fix.rst`):
 
-- Slice setup -27.8 ps on 2 endpoints, every cell on them already SLVT, and 18
-  pins over the 320 ps slew limit at SS. Routing every net again after the
-  ECO's repair gives back the long host and snapshot read paths, so the Vt ECO,
-  which moves no wire, takes the last step. Three attempts (`012`, `019`,
-  `023`) missed it. On the Vt ECO's database of `027`, a trial of the last ECO
-  stage with halfway buffers on the 26 nets over 280 ps and every net routed
-  again left -7.7 ps on 2 `host_rdata` endpoints and, at sign-off, no pin
-  over the slew limit at any corner; the same with 109 buffers (over 250 ps)
-  routed to -75.4 ps. Neither is in the flow yet: taking the first in needs the
-  top rebuilt on its views and the recorded figures written again.
-- Top: 23 pins over the 320 ps slew limit at SS, none at TT and FF (32, 1
-  and 1 in `026`). All are first loads on input ports' nets: 22 on tap inputs,
-  whose ports lie under the slices with no site near them for a buffer, and
-  1 on `axi_wdata[5]` at the north edge. The router packs these 170 um M7 wires
-  onto neighbouring tracks (up to 0.29 fF/um against 0.10 alone). Wide wires
-  (`026`) and a spacing rule, given on the routed top or before global routing
-  (`027`), did not route or did not converge. `fabric_clk`'s root and the
-  113-load net are closed by the last ECO's trunk buffer and load groups.
-- Flat timing of both levels: setup -18.8 ps on 7 endpoints, all inside the
-  slices (the slice's own miss). Hold into the slices passes since the slice's
-  views carry its clock slew and derates (`026`; -9.0 ps before).
-- The slices' clock pins: `u_slice0` and `u_slice2` read 112.1 and 111.2 ps at
-  SS and 106.8 and 105.9 ps at FF, 1 to 2 ps over what the slice's views are
-  written for (`[views] clock_slew`).
-- Stage margins: the slice's placement and clock tree read 32.1 and 28.9 ps
-  better than sign-off (bound 20); a slice built with 50 and 40 ps read
-  -152.5 ps routed (`runs/021_bank_eco_signoff.rst`), so the margins stay at 40
-  and 30 ps. The top's placement reads 98.1 ps (functional) and 192.6 ps
-  (shift) better than sign-off in `027`; its clock tree and global route are
-  within the bound. A timing-driven, resistance-aware global route of the
-  slice (trial in `027`) read -40.5 ps after its repair against +9.0 ps.
-- Estimates: M5's unit C is 5.6% off on the slice (bound 5); the top's M2 and
-  M4 are 8.5% and 8.0% off (`027`).
-- The ECO stage routes every net again from its guides. The last ECO, which
-  routes only the nets it touched, stalled at 934 violations on the slice, so
-  only the top runs it (`runs/022_bank_clock_balance.rst`).
+- Slice setup -7.7 ps on 2 endpoints (`host_rdata[29]_reg`, `[26]_reg`), both
+  read data of the SRAM `u_level_state3`, every cell on them SLVT. The SRAM's
+  own leaf buffer hangs at the far end of a 90 um wire from its parent's
+  driver and clocks it about 50 ps after the registers around it; writes into
+  it from registers have +34.9 ps. Moving that buffer halfway read -24.8 ps
+  (its output wire to the SRAM pin cost more than it saved). No nearer
+  ungated parent exists, and one a level higher would clock the SRAM about
+  40 ps earlier, more than its writes can give. Three attempts before this run
+  (`012`, `019`, `023`) missed it.
+- Top: 11 pins over the 320 ps slew limit at SS, none at TT and FF, all first
+  loads of tap inputs, whose ports lie under the slices with no site near them
+  for a buffer. In the strip between the die's edge and the south slices the
+  router shifts most of the 170 um M7 wires sideways, onto tracks beside other
+  wires (322 of 542 over one slice in `027`; up to 0.29 fF/um against 0.10
+  alone). Wide wires (`026`) and a spacing rule (`027`) did not route or did not
+  converge. Keeping each wire on its port's track by routing blockages, between
+  the ports over the slices or on M1 to M6 in the strip below them, left the
+  global router with 3,050 and 24 overflow (`028`); neither is in the flow.
+- Estimates: the top's M2 unit C is 5.6% and the slice's M5 5.4% above
+  extraction (bound 5). One table serves both levels; a table a level is the
+  next step.
+- Stage margins: the top's placement reads 63.9 ps better than sign-off in
+  shift mode, whose worst path (`core_rst_n` into `u_slice3`) has 5.8 ns of
+  slack; everything else is within the bound.
+- Levels: the top's `levels` check waits on the slice's verdict.
+- The ECO stage, and at the slice the last ECO, route every net again from
+  their guides, which moves the long read paths by tens of picoseconds either
+  way from one build to the next (`runs/027_top_slew_eco.rst`).
 - The top's own Liberty views keep `write_timing_model`'s setup and hold
   figures, which leave out the block's internal derates: the re-timing that
   the slice's views get does not reproduce the model's figures on the top
@@ -135,9 +133,13 @@ figure):
   into their columns' regions (commit `5c4fcd7`, taken back) gave +6.4 ps at
   global route, but that build's `fabric_clk` port registers spread to +101 ps
   from their mean after `eco_fix`, for a cause not yet known (`026`).
-- `make signoff` from a clean checkout (`027`) ends with 21 steps passed and
-  7 failed: both levels' unit C and stage margins, flat setup at SS, and the
-  top's two clock reports (the slices' clock pins above).
+- `make signoff` in `028` ended with 23 steps passed and 5 failed: both
+  levels' sign-off (the slice's on its record figure, written again since;
+  the top's on its record figures and on the slice's verdict), both levels'
+  unit C and the top's stage margins.
+- `028`'s build is not from an empty folder: the slice's stages through its
+  Vt ECO are those that `027` built from a clean checkout, whose inputs did not
+  change.
 - The slice is about 65,000 cells against the limits' 44,000, because the event
   queue that the rated burst needs is held in flops (the specification gives the
   derivation); the block comes to about 290,000 instances rather than 102,000.
