@@ -275,7 +275,13 @@ being written, read ``levels`` as FAIL (``no run of its own has judged this
 GDS``) and ``power_mw`` as 50.216 mW, the top without its slices, so that
 ``record`` failed as well: the top's run takes the slice's report as it
 stands when the run starts. It was run again once the slice's run had
-ended.
+ended (``-j 8``, 30 min)::
+
+    tcm_bank figures: bench_tap_gbps=1024 bench_window_start_ns=4434 bench_window_end_ns=52434 synth_cells=17140 die_area_um2=2.1575e+05 core_area_um2=2.1175e+05 cell_area_um2=4577.3 wire_length_um=1.1616e+06 power_mw=274.15 period_ns=1 setup_slack_ns=0.019947 hold_slack_ns=0.004917 timed_endpoints=29570 exceptions=12 excepted_endpoints=86 max_delays_ns=3
+    SIGNOFF OPEN tcm_bank (not signed off): 28 passed; open: electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+``levels`` is open on the slice's ``SIGNOFF OPEN``, and ``record`` passes
+18 of 18. Every other item read as in the first run.
 
 Own checks of ``scripts/signoff.sh`` on this build:
 

@@ -34,10 +34,10 @@ and output-driver sizing, reads `SIGNOFF OPEN` with setup +7.2 ps, hold
 +6.7 ps and 23 slew pins, all at SS. The latest build is `make signoff` at
 commit `3e92f75` in that build folder (`runs/028_slice_eco_fix.rst`): the
 slice's chain now ends with the last ECO, which routes every net again, and
-its sign-off reads setup -7.7 ps on 2 endpoints and no slew pin; the top,
-built again from synthesis on the slice's new views, reads setup +19.9 ps,
-hold +4.9 ps and 11 slew pins at SS, and flat timing of both levels and the
-slices' clock pins pass. The RTL was frozen at commit `32ceb34`; one later
+its sign-off reads `SIGNOFF OPEN` with setup -7.7 ps on 2 endpoints and no
+slew pin; the top, built again from synthesis on the slice's new views, reads
+`SIGNOFF OPEN` with setup +19.9 ps, hold +4.9 ps and 11 slew pins at SS, and
+flat timing of both levels and the slices' clock pins pass. The RTL was frozen at commit `32ceb34`; one later
 change (a registered copy of the fabric reset in each through-bus column) is
 listed with its reason in `doc/specification.rst`, section RTL freeze.
 
@@ -136,7 +136,8 @@ Open, each with its figure in `signoff/pending` (from `runs/028_slice_eco_fix.rs
 - `make signoff` in `028` ended with 23 steps passed and 5 failed: both
   levels' sign-off (the slice's on its record figure, written again since;
   the top's on its record figures and on the slice's verdict), both levels'
-  unit C and the top's stage margins.
+  unit C and the top's stage margins. With the record figures written again,
+  the slice's sign-off and then the top's read `SIGNOFF OPEN`.
 - `028`'s build is not from an empty folder: the slice's stages through its
   Vt ECO are those that `027` built from a clean checkout, whose inputs did not
   change.
