@@ -1,5 +1,5 @@
 The slice's chain through the last ECO, and both levels built again
-=================================================================
+===================================================================
 
 Run ``027`` left the slice at setup -27.8 ps and 18 slew pins at sign-off,
 and a trial there of the last ECO stage with every net routed again read
@@ -319,7 +319,7 @@ unit C and the top's stage margins.
 
 
 Top trials: the tap inputs' wires on their own tracks
-----------------------------------------------------
+-----------------------------------------------------
 
 **Where the wires leave their tracks.** On ``027``'s final database, the 542
 tap wires over ``u_slice0`` (ports at x = 8.2 to 91.4 um) were decoded: 220
