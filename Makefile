@@ -29,6 +29,7 @@ STAGE_SECTIONS_cts = design place scan cts macros
 STAGE_SECTIONS_groute = design place scan route
 STAGE_SECTIONS_route = design place scan route
 STAGE_SECTIONS_eco = design place scan route eco
+STAGE_SECTIONS_eco_reroute = design place scan route eco_reroute
 STAGE_SECTIONS_eco_vt = design place scan eco_vt
 STAGE_SECTIONS_eco_fix = design place scan route eco eco_fix
 STAGE_SECTIONS_eco_trim = design place scan eco eco_trim
@@ -36,7 +37,7 @@ STAGE_SECTIONS_eco_close = design place scan eco eco_close
 STAGE_SECTIONS_final = design place scan eco
 STAGE_SECTIONS_report = design place scan
 STAGE_SECTIONS_views = design place scan views
-STAGES = floorplan pdn scan place cts groute route eco eco_vt eco_fix eco_trim eco_close final report views
+STAGES = floorplan pdn scan place cts groute route eco eco_reroute eco_vt eco_fix eco_trim eco_close final report views
 stage_settings = $(BUILD_DIR)/settings/$(1).tcl
 RTL = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.rtl_files)
 SDC_FUNC = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.sdc_func)
@@ -68,7 +69,7 @@ COMMON = $(COMMON_KIT) $(TECH_TIMING)
 VIEWS_STAGE ?= place
 VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(BUILD_DIR)/views/$(LEVEL)$(suffix))
 
-.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco eco_vt eco_fix eco_trim eco_close final gds report check views partition-views signoff clean clean-level
+.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco eco_reroute eco_vt eco_fix eco_trim eco_close final gds report check views partition-views signoff clean clean-level
 all: report check
 
 # technology set-up, common to every level
@@ -153,12 +154,22 @@ eco: route
 	  --out $(BUILD_DIR)/eco.odb --log $(BUILD_DIR)/logs/eco.log \
 	  -- sh -c 'STAGE=route $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco.tcl'
 
+# levels whose south tap inputs are routed again on their ports' tracks
+# after the timing ECO (flow/eco_reroute.tcl), ahead of the Vt ECO
+ECO_REROUTE_LEVELS = tcm_bank
+ECO_VT_FROM = $(if $(filter $(LEVEL),$(ECO_REROUTE_LEVELS)),eco_reroute,eco)
+
+eco_reroute: eco
+	@$(STAMP)/eco_reroute --in flow/extract.tcl flow/eco_reroute.tcl $(COMMON) $(call stage_settings,eco_reroute) $(SDC_FUNC) $(BUILD_DIR)/eco.odb \
+	  --out $(BUILD_DIR)/eco_reroute.odb --log $(BUILD_DIR)/logs/eco_reroute.log \
+	  -- sh -c 'STAGE=eco $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco_reroute.tcl'
+
 # Setup ECO without new wires: faster Vt of the same footprint on the
 # failing paths of the ECO's routed database, timed on its own extraction
-eco_vt: eco
-	@$(STAMP)/eco_vt --in flow/extract.tcl flow/eco_vt.tcl $(COMMON) $(call stage_settings,eco_vt) $(SDC_FUNC) $(BUILD_DIR)/eco.odb \
+eco_vt: $(ECO_VT_FROM)
+	@$(STAMP)/eco_vt --in flow/extract.tcl flow/eco_vt.tcl $(COMMON) $(call stage_settings,eco_vt) $(SDC_FUNC) $(BUILD_DIR)/$(ECO_VT_FROM).odb \
 	  --out $(BUILD_DIR)/eco_vt.odb --log $(BUILD_DIR)/logs/eco_vt.log \
-	  -- sh -c 'STAGE=eco $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco_vt.tcl'
+	  -- sh -c 'STAGE=$(ECO_VT_FROM) $(OPENROAD_RUN) flow/extract.tcl && ECO_VT_FROM=$(ECO_VT_FROM) $(OPENROAD_RUN) flow/eco_vt.tcl'
 
 # Last slew and hold misses on the Vt ECO's database, fixed with a few cells;
 # only the nets that they touch are routed again

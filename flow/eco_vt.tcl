@@ -5,13 +5,16 @@
 # second repair would move them again.
 source [file dirname [info script]]/common.tcl
 
-read_db $build/eco.odb
+# the timing ECO's database, or at the top the one whose tap inputs were
+# routed again after it (Makefile ECO_VT_FROM)
+set from_stage $::env(ECO_VT_FROM)
+read_db $build/$from_stage.odb
 read_corners [list $tech(slow) $tech(fast)]
 set_estimates
 set ::clock_tree_built 1
 # SPEF ahead of the SDC, for the port budgets' reference registers (flow/common.tcl)
 foreach corner [list $tech(slow) $tech(fast)] {
-  read_spef -corner $corner $build/eco.spef
+  read_spef -corner $corner $build/$from_stage.spef
 }
 read_flow_sdc
 report_stage_timing eco_vt_before

@@ -1,0 +1,398 @@
+# The top's tap inputs, routed again on their ports' tracks, after the
+# timing ECO and ahead of the Vt ECO (top only, Makefile ECO_REROUTE_LEVELS).
+#
+# The tap inputs enter on M7 at the die's south edge, two tracks apart,
+# under the south slices, and reach their first load, a hold or input
+# buffer on the spine's south edge, over 166 um of M7. On the routed top the
+# router moved most of these wires off their ports' tracks, with M6 jogs of
+# up to 10 um in the die margin under the slices and on the spine's edge,
+# to reach first loads that stood off their ports' columns, and packed them
+# beside each other: 30 first loads over the 320 ps slew limit at SS at
+# sign-off, worst 350.2 ps on tap1_data[174], whose port drove 49 fF
+# (runs/029_slice_useful_skew.rst). Closing the M7 tracks between the ports
+# after global routing kept the wires whose load stood on their port's
+# column at 233 ps or less, and left the others to jog (trial in the same
+# record). This stage therefore, on the timing ECO's extraction,
+#  0. gives a net with a load over the slew limit at SS a stronger driver
+#     (below), and moves a clock-slew buffer of the timing ECO whose input
+#     is over the limit halfway to its driver;
+#  1. moves each south tap input's first load onto its port's column, on
+#     the first free site on one of the spine's lowest rows whose input pin
+#     falls within column_tolerance of the port's track;
+#  2. closes the M7 track between each two neighbouring south ports that
+#     stand two tracks apart, over the south slices, with a routing
+#     obstruction that stays in the database for the later ECO stages;
+#  3. routes every net again from its global routes, as flow/eco.tcl does.
+source [file dirname [info script]]/common.tcl
+
+read_db $build/eco.odb
+read_corners [list $tech(slow) $tech(fast)]
+set_estimates
+set ::clock_tree_built 1
+# SPEF ahead of the SDC, for the port budgets' reference registers (flow/common.tcl)
+foreach corner [list $tech(slow) $tech(fast)] {
+  read_spef -corner $corner $build/eco.spef
+}
+read_flow_sdc
+
+proc reroute_setting {name default} {
+  global cfg
+  if {[info exists cfg(eco_reroute,$name)]} {
+    return $cfg(eco_reroute,$name)
+  }
+  return $default
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set m7 [[ord::get_db_tech] findLayer M7]
+set pitch [$m7 getPitch]
+set half [expr {[$m7 getWidth] / 2}]
+
+# the nets made below get guides from the incremental global route
+remove_fillers
+global_route -start_incremental
+
+# 0. Weak drivers. eco_fix splits a net with a load over the limit with a
+# buffer halfway and leaves its driver: at sign-off the halfway buffers'
+# inputs read up to 514.8 ps behind BUFx2 wire repeaters and 431.9 ps behind
+# an OAI21x1 (runs/029_slice_useful_skew.rst). Here such a net's driver, a
+# buffer or inverter under driver_size, takes that size in its Vt; a logic
+# gate gets a driver_buffer beside it that drives the net's loads. The
+# timing ECO's clock-slew buffers stand at their clock pins' centroid, and
+# one stood 178 um from its leaf's driver with 367.5 ps at its input in that
+# run; such a buffer moves halfway to its driver.
+set max_transition [reroute_setting max_transition 280]
+set driver_size [reroute_setting driver_size 6]
+set driver_buffer [reroute_setting driver_buffer BUFx6f_ASAP7_75t_L]
+set movable {}
+set resized 0
+set buffered 0
+set clock_moved 0
+set new_buffers 0
+foreach net [get_nets *] {
+  set loads {}
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    if {![$pin is_top_level_port]} {
+      lappend loads $pin
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst <= $max_transition} continue
+  set drivers {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {![$pin is_top_level_port]} {
+      lappend drivers $pin
+    }
+  }
+  if {[llength $drivers] != 1} continue
+  set driver_iterm [sta::sta_to_db_pin [lindex $drivers 0]]
+  set driver_inst [$driver_iterm getInst]
+  set master [[$driver_inst getMaster] getName]
+  if {![string match *_ASAP7_75t_* $master]} continue
+  set driver_name [$driver_inst getName]
+  lassign [$driver_inst getLocation] dx dy
+  set clock_net [expr {[string match clk* $driver_name] || [string match *clkbuf* $driver_name]}]
+  foreach pin $loads {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match clk* [$inst getName]]} {
+      set clock_net 1
+    }
+    if {[string match clkbuf_eco_slew_* [$inst getName]] && [get_property $pin slew_max] > $max_transition} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
+      $inst setPlacementStatus PLACED
+      dict set movable [$inst getName] 1
+      incr clock_moved
+      puts [format "eco_reroute: %s read %.1f ps at its input, moved halfway to %s" [$inst getName] \
+        [get_property $pin slew_max] $driver_name]
+    }
+  }
+  if {$clock_net} continue
+  regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt
+  if {[regexp {^(BUF|INV)x(\d+)f?_} $master -> kind drive]} {
+    if {$drive >= $driver_size} continue
+    set size [expr {$kind eq "BUF" ? [regsub {_L$} $driver_buffer _$vt] : "INVx${driver_size}_ASAP7_75t_$vt"}]
+    if {[[ord::get_db] findMaster $size] eq "NULL"} {
+      error "eco_reroute: no cell $size for $driver_name"
+    }
+    replace_cell $driver_name $size
+    dict set movable $driver_name 1
+    incr resized
+    puts [format "eco_reroute: %s drives %s at %.1f ps, %s -> %s" $driver_name [get_full_name $net] $worst $master $size]
+  } else {
+    set cell [regsub {_L$} $driver_buffer _$vt]
+    set name "eco_reroute_drv_$new_buffers"
+    insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $loads -buffer_name $name
+    set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+    if {![string match "$name*" [$buffer getName]]} {
+      error "eco_reroute: [get_full_name [lindex $loads 0]] is driven by [$buffer getName] after insert_buffer"
+    }
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    dict set movable [$buffer getName] 1
+    incr new_buffers
+    incr buffered
+    puts [format "eco_reroute: %s (%s) drives %s at %.1f ps, buffer %s beside it" $driver_name $master \
+      [get_full_name $net] $worst [$buffer getName]]
+  }
+}
+puts "eco_reroute: $resized drivers resized, $buffered buffers beside logic drivers, $clock_moved clock-slew buffers moved"
+
+# the south slices and the lowest row above them
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < 10 * $dbu} {
+    lappend slices [$inst getBBox]
+  }
+}
+if {![llength $slices]} {
+  error "eco_reroute: no slice on the south edge"
+}
+set slice_top 0
+foreach box $slices {
+  set slice_top [expr {max($slice_top, [$box yMax])}]
+}
+
+# south input ports, each with its port's track centre and its one load
+set south {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set box [$bterm getBBox]
+  if {[$box yMin] != [$die yMin] || [[lindex [$bterm getBPins] 0] getBoxes] eq ""} continue
+  set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+  if {[$layer getName] ne "M7"} continue
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend south [list $x [$bterm getName] $loads]
+}
+set south [lsort -integer -index 0 $south]
+puts "eco_reroute: [llength $south] south input ports on M7"
+
+# 1. first loads onto their ports' columns
+set rows {}
+set lowest_load {}
+foreach entry $south {
+  foreach iterm [lindex $entry 2] {
+    set y [lindex [[$iterm getInst] getLocation] 1]
+    if {$lowest_load eq "" || $y < $lowest_load} {
+      set lowest_load $y
+    }
+  }
+}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] rx ry
+  if {$ry >= $lowest_load} {
+    lappend rows [list $ry $row]
+  }
+}
+set rows [lrange [lsort -integer -index 0 $rows] 0 [expr {[reroute_setting rows 12] - 1}]]
+set moving {}
+foreach entry $south {
+  set iterms [lindex $entry 2]
+  if {[llength $iterms] == 1 && ![[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+    dict set moving [[[lindex $iterms 0] getInst] getName] 1
+  }
+}
+# sites taken on those rows by every other instance, in site units per row
+set taken {}
+foreach item $rows {
+  lassign $item ry row
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  lassign [$row getOrigin] rx
+  dict set taken $ry {}
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $moving [$inst getName]] || [dict exists $movable [$inst getName]]} continue
+  set box [$inst getBBox]
+  foreach item $rows {
+    lassign $item ry row
+    if {[$box yMax] <= $ry || [$box yMin] >= $ry + $row_height} continue
+    dict lappend taken $ry [list [$box xMin] [$box xMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach item $rows {
+    lassign $item ry row
+    if {[$box yMax] <= $ry || [$box yMin] >= $ry + $row_height} continue
+    dict lappend taken $ry [list [$box xMin] [$box xMax]]
+  }
+}
+proc site_free {taken ry x0 x1} {
+  foreach span [dict get $taken $ry] {
+    lassign $span a b
+    if {$x0 < $b && $x1 > $a} {
+      return 0
+    }
+  }
+  return 1
+}
+# the first free site on the lowest of the rows whose input pin falls within
+# tolerance of the port's track; the cell moves there and 1 is returned
+proc place_on_column {inst iterm port_x tolerance} {
+  global rows taken shifts dbu
+  lassign [$inst getLocation] old_x old_y
+  set pin_box [$iterm getBBox]
+  set offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $old_x}]
+  set width [[$inst getMaster] getWidth]
+  foreach item $rows {
+    lassign $item ry row
+    lassign [$row getOrigin] rx
+    set site_width [[$row getSite] getWidth]
+    set base [expr {$rx + round(double($port_x - $offset - $rx) / $site_width) * $site_width}]
+    set reach [expr {int(ceil(double($tolerance) / $site_width))}]
+    for {set step 0} {$step <= 2 * $reach} {incr step} {
+      # 0, -1, +1, -2, +2, ... sites from the column
+      set x [expr {$base + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site_width}]
+      if {abs($x + $offset - $port_x) > $tolerance} continue
+      if {![site_free $taken $ry $x [expr {$x + $width}]]} continue
+      # rows flip in y only, so the pin's offset holds in the row's orientation
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $ry
+      $inst setPlacementStatus PLACED
+      dict lappend taken $ry [list $x [expr {$x + $width}]]
+      set pin_box [$iterm getBBox]
+      lappend shifts [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $port_x) / double($dbu)}]
+      return 1
+    }
+  }
+  return 0
+}
+set tolerance [expr {round([reroute_setting column_tolerance 0.054] * $dbu)}]
+set fallback [expr {round([reroute_setting fallback_tolerance 0.5] * $dbu)}]
+set aligned 0
+set near 0
+set left {}
+set shifts {}
+set second {}
+foreach entry $south {
+  lassign $entry port_x port_name iterms
+  if {[llength $iterms] != 1} {
+    lappend left "$port_name ([llength $iterms] loads)"
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend left "$port_name (slice pin)"
+    continue
+  }
+  if {[place_on_column $inst $iterm $port_x $tolerance]} {
+    incr aligned
+  } else {
+    lappend second $entry
+  }
+}
+# those that found no site on their column take the nearest within the
+# fallback tolerance, once every other has its site
+foreach entry $second {
+  lassign $entry port_x port_name iterms
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  if {[place_on_column $inst $iterm $port_x $fallback]} {
+    incr near
+  } else {
+    # another first load may have taken its old site: legalised below
+    lassign [$inst getLocation] old_x old_y
+    lappend left "$port_name ([$inst getName] from [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}])"
+    dict set movable [$inst getName] 1
+  }
+}
+set worst_shift 0.0
+foreach shift $shifts {
+  set worst_shift [expr {max($worst_shift, $shift)}]
+}
+puts [format "eco_reroute: %d of %d first loads on their port's column, %d more within %.3f um of it (worst input pin %.3f um from the track), on %d rows from %.3f um" \
+  $aligned [llength $south] $near [expr {$fallback / double($dbu)}] $worst_shift [llength $rows] [expr {[lindex $rows 0 0] / double($dbu)}]]
+foreach item $left {
+  puts "eco_reroute: left off its column: $item"
+}
+if {[llength $left] > [reroute_setting max_left 0]} {
+  error "eco_reroute: [llength $left] first loads left off their port's column"
+}
+
+# 2. the M7 tracks between neighbouring ports two tracks apart, over the south slices
+set blocked 0
+for {set i 0} {$i < [llength $south] - 1} {incr i} {
+  set a [lindex $south $i 0]
+  set b [lindex $south [expr {$i + 1}] 0]
+  if {$b - $a != 2 * $pitch} continue
+  set centre [expr {$a + $pitch}]
+  foreach box $slices {
+    if {$centre > [$box xMin] && $centre < [$box xMax]} {
+      odb::dbObstruction_create $block $m7 [expr {$centre - $half}] [$box yMin] [expr {$centre + $half}] [$box yMax]
+      incr blocked
+    }
+  }
+}
+puts "eco_reroute: $blocked M7 tracks between south ports closed over the south slices"
+
+# 3. The first loads stand on free sites already. Detailed placement
+# legalises the resized, new and moved cells of step 0 with every other
+# cell locked, first loads included, and every net is routed again from its
+# guides.
+foreach inst [$block getInsts] {
+  if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+# where each first load's input pin stands against its port's track now
+set worst_shift 0.0
+set off 0
+foreach entry $south {
+  lassign $entry port_x port_name iterms
+  if {[llength $iterms] != 1} continue
+  set pin_box [[lindex $iterms 0] getBBox]
+  set shift [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $port_x) / double($dbu)}]
+  set worst_shift [expr {max($worst_shift, $shift)}]
+  if {$shift > 1.0} {
+    incr off
+  }
+}
+puts [format "eco_reroute: after legalising, the first loads' input pins stand up to %.3f um from their port's track, %d more than 1 um" \
+  $worst_shift $off]
+global_route -end_incremental -congestion_report_file $build/reports/eco_reroute_congestion.rpt
+
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco_reroute: wires of $destroyed nets removed"
+
+set fill_cells {}
+foreach cell $tech(fill_cells) {
+  foreach vt {L R SL} {
+    lappend fill_cells [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+set_routing_layers -signal $cfg(route,bottom_layer)-$cfg(place,max_layer) \
+  -clock $cfg(place,clock_min_layer)-$cfg(place,max_layer)
+detailed_route -output_drc $build/reports/eco_reroute_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+if {![design_is_routed]} {
+  error "eco_reroute: nets are left unrouted"
+}
+report_design_area
+write_db $build/eco_reroute.odb
