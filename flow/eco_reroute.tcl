@@ -16,6 +16,7 @@
 #  0. gives a net with a load over the slew limit at SS a stronger driver
 #     (below), and moves a clock-slew buffer of the timing ECO whose input
 #     is over the limit halfway to its driver;
+#  0b. gives each slice's clock pin a driver of its own (below);
 #  1. moves each south tap input's first load onto its port's column, on
 #     the first free site on one of the spine's lowest rows whose input pin
 #     falls within column_tolerance of the port's track;
@@ -140,6 +141,57 @@ foreach net [get_nets *] {
   }
 }
 puts "eco_reroute: $resized drivers resized, $buffered buffers beside logic drivers, $clock_moved clock-slew buffers moved"
+
+# 0b. Slices' clock pins. Each trunk buffer of core_clk drives the clock pins
+# of a south and a north slice, 16.7 fF each, and u_slice1's read 133.6 ps
+# at SS on the top's tree against the 115 ps that the slices' views are
+# written for (runs/029_slice_useful_skew.rst). A partition clock pin that
+# shares its net with another partition's gets a copy of the net's driver,
+# beside it and on the same input net, so that each pin has a driver of its
+# own at the same depth of the tree.
+set cloned 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+    set partition_pins {}
+    set driver_iterm ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver_iterm $other
+      } elseif {[[[$other getInst] getMaster] isBlock]} {
+        lappend partition_pins $other
+      }
+    }
+    if {[llength $partition_pins] < 2 || $driver_iterm eq "" || [lindex $partition_pins 0] eq $iterm} continue
+    set driver [$driver_iterm getInst]
+    set input_iterm ""
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        set input_iterm $pin
+      }
+    }
+    set name "[$driver getName]_[$inst getName]"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    lassign [$driver getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block "[$net getName]_[$inst getName]"]
+    $copy_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $copy_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm [[$input_iterm getMTerm] getName]] connect [$input_iterm getNet]
+    [$copy findITerm [[$driver_iterm getMTerm] getName]] connect $copy_net
+    $iterm disconnect
+    $iterm connect $copy_net
+    dict set movable $name 1
+    incr cloned
+    puts "eco_reroute: [$inst getName]/[[$iterm getMTerm] getName] shared [$net getName] with [expr {[llength $partition_pins] - 1}] other partition pins; driven now by $name ([[$driver getMaster] getName])"
+  }
+}
+puts "eco_reroute: $cloned partition clock pins given a driver of their own"
 
 # the south slices and the lowest row above them
 set slices {}
