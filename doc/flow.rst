@@ -124,10 +124,15 @@ table says otherwise.
      - ``flow/extract.tcl``, ``flow/eco.tcl``
      - ``route.odb``
      - ``route.spef``, ``eco.odb``
+   * - ``eco_reroute``
+     - ``flow/extract.tcl``, ``flow/eco_reroute.tcl``
+     - ``eco.odb``
+     - ``eco.spef``, ``eco_reroute.odb``
    * - ``eco_vt``
      - ``flow/extract.tcl``, ``flow/eco_vt.tcl``
-     - ``eco.odb``
-     - ``eco.spef``, ``eco_vt.odb``
+     - ``eco.odb`` (``eco_reroute.odb`` at a level listed in
+       ``ECO_REROUTE_LEVELS``)
+     - ``eco.spef`` (``eco_reroute.spef``), ``eco_vt.odb``
    * - ``eco_fix``
      - ``flow/extract.tcl``, ``flow/eco_fix.tcl``, ``flow/eco_route.tcl``
      - ``eco_vt.odb``
@@ -278,6 +283,38 @@ hold 14 ps better than sign-off (``runs/021_bank_eco_signoff.rst``).
 * removes every wire, places fill with its decaps and routes every net again
   from its guides. Routing only the changed nets stopped twice on a pin without
   an access point (DRT-1231, ``runs/017_flow_correlation.rst``).
+
+At the levels listed in ``ECO_REROUTE_LEVELS`` (the top) ``flow/eco_reroute.tcl``
+follows on the timing ECO's extraction, before the Vt ECO. The tap inputs enter
+on M7 at the south edge, two tracks apart, under the south slices, and reach their
+first loads on the spine's south edge over 166 um of M7; the router had moved
+most of those wires off their ports' tracks, with M6 jogs of up to 10 um to
+first loads that stood off their ports' columns, and packed them side by side, so
+that 30 first loads read over the slew limit at sign-off
+(``runs/029_slice_useful_skew.rst``). The stage
+
+* gives each net with a load over ``[eco_reroute] max_transition`` at SS a
+  stronger driver: a buffer or inverter under ``driver_size`` takes that size in
+  its Vt, a logic gate or register gets a ``driver_buffer`` beside it. ``eco_fix``
+  splits such nets with a buffer halfway and leaves the driver, and behind a
+  BUFx2 or an OAI21x1 the halfway buffers' inputs read up to 514.8 ps at sign-off
+  in ``029``;
+* moves a clock-slew buffer of the timing ECO whose input is over the limit
+  halfway to its driver (one stood 178 um from its leaf's driver in ``029``);
+* gives a slice's clock pin that shares its trunk net with another slice's a copy
+  of the trunk buffer beside it, on the same input net, so that each slice's
+  clock pin has a driver of its own at the same depth (``u_slice1`` read
+  133.6 ps against the views' 115 ps in ``029``);
+* moves each south tap input's first load onto the first free site of the lowest
+  of ``rows`` rows whose input pin falls within ``column_tolerance`` of its
+  port's track, or failing that within ``fallback_tolerance``; more than
+  ``max_left`` first loads without such a site stop the stage;
+* closes with a routing obstruction the M7 track between each two south ports
+  that stand two tracks apart, over the south slices; the obstructions stay in
+  the database for the later stages;
+* legalises the resized, new and moved cells with every other cell locked, the
+  first loads included, and routes every net again from its guides, as
+  ``flow/eco.tcl`` does.
 
 ``flow/eco_vt.tcl`` then moves the cells of paths under ``[eco_vt] setup_margin``
 to a faster Vt of the same footprint, which moves no wire.

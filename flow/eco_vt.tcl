@@ -29,45 +29,67 @@ proc faster {name} {
   return ""
 }
 
-set margin $cfg(eco_vt,setup_margin)
-set swapped 0
-for {set round 0} {$round < 8} {incr round} {
-  set paths [find_timing_paths -path_delay max -scenes $tech(slow) -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $margin]
-  if {![llength $paths]} {
-    break
-  }
-  set cells {}
-  foreach path $paths {
-    foreach pin [[$path path] pins] {
-      if {[$pin is_top_level_port]} {
-        continue
+# Cells of the paths under margin at SS (from the input ports only where
+# inputs is 1) move to a faster Vt, in rounds
+proc swap_paths {margin inputs label} {
+  global tech
+  set swapped 0
+  for {set round 0} {$round < 8} {incr round} {
+    if {$inputs} {
+      set paths [find_timing_paths -from [all_inputs] -path_delay max -scenes $tech(slow) -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $margin]
+    } else {
+      set paths [find_timing_paths -path_delay max -scenes $tech(slow) -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $margin]
+    }
+    if {![llength $paths]} {
+      break
+    }
+    set cells {}
+    foreach path $paths {
+      foreach pin [[$path path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        # registers and the clock tree keep their cells, and so their skew
+        if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || [regexp {^(clk|delaybuf)} [get_full_name $cell]]} {
+          continue
+        }
+        dict set cells [get_full_name $cell] $cell
       }
-      set cell [get_cells -of_objects $pin]
+    }
+    set this_round 0
+    dict for {name cell} $cells {
       set master [get_property $cell ref_name]
-      # registers and the clock tree keep their cells, and so their skew
-      if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || [regexp {^(clk|delaybuf)} [get_full_name $cell]]} {
+      set target [faster $master]
+      if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} {
         continue
       }
-      dict set cells [get_full_name $cell] $cell
+      replace_cell $cell [lindex [get_lib_cells */$target] 0]
+      incr this_round
+    }
+    incr swapped $this_round
+    puts [format "eco_vt: round %d, %d %s under %.0f ps, %d cells to a faster Vt" \
+      $round [llength $paths] $label $margin $this_round]
+    if {!$this_round} {
+      break
     }
   }
-  set this_round 0
-  dict for {name cell} $cells {
-    set master [get_property $cell ref_name]
-    set target [faster $master]
-    if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} {
-      continue
-    }
-    replace_cell $cell [lindex [get_lib_cells */$target] 0]
-    incr this_round
-  }
-  incr swapped $this_round
-  puts [format "eco_vt: round %d, %d paths under %.0f ps, %d cells to a faster Vt" \
-    $round [llength $paths] $margin $this_round]
-  if {!$this_round} {
-    break
-  }
+  return $swapped
+}
+
+set margin $cfg(eco_vt,setup_margin)
+set swapped [swap_paths $margin 0 paths]
+# A hierarchy timed flat counts each input's budget from the mean clock
+# arrival over every register of the block, the slices' included, which the
+# top's own sessions do not see: scan_in[1] read +26.1 ps at the top's
+# sign-off and -7.6 ps flat, against a reference register clocked 33.6 ps
+# later (runs/029_slice_useful_skew.rst). Where [eco_vt] input_margin is
+# set, the paths from the input ports are held to it as well.
+if {[info exists cfg(eco_vt,input_margin)]} {
+  incr swapped [swap_paths $cfg(eco_vt,input_margin) 1 "paths from input ports"]
 }
 puts "eco_vt: $swapped cells to a faster Vt"
 
