@@ -309,9 +309,12 @@ that 30 first loads read over the slew limit at sign-off
   of ``rows`` rows whose input pin falls within ``column_tolerance`` of its
   port's track, or failing that within ``fallback_tolerance``; more than
   ``max_left`` first loads without such a site stop the stage;
-* closes with a routing obstruction the M7 track between each two south ports
-  that stand two tracks apart, over the south slices; the obstructions stay in
-  the database for the later stages;
+* where ``close_tracks`` is set, closes with a routing obstruction the M7 track
+  between each two south ports that stand two tracks apart, over the south
+  slices, the obstructions staying in the database for the later stages. The
+  top leaves them open: with them closed this stage's detailed router stood at
+  61 violations from its 12th pass on and was stopped after 1 h 53 min
+  (``runs/030_tap_columns.rst``);
 * legalises the resized, new and moved cells with every other cell locked, the
   first loads included, and routes every net again from its guides, as
   ``flow/eco.tcl`` does.

@@ -20,9 +20,10 @@
 #  1. moves each south tap input's first load onto its port's column, on
 #     the first free site on one of the spine's lowest rows whose input pin
 #     falls within column_tolerance of the port's track;
-#  2. closes the M7 track between each two neighbouring south ports that
-#     stand two tracks apart, over the south slices, with a routing
-#     obstruction that stays in the database for the later ECO stages;
+#  2. where [eco_reroute] close_tracks is set, closes the M7 track between
+#     each two neighbouring south ports that stand two tracks apart, over the
+#     south slices, with a routing obstruction that stays in the database
+#     for the later ECO stages;
 #  3. routes every net again from its global routes, as flow/eco.tcl does.
 source [file dirname [info script]]/common.tcl
 
@@ -372,9 +373,13 @@ if {[llength $left] > [reroute_setting max_left 0]} {
   error "eco_reroute: [llength $left] first loads left off their port's column"
 }
 
-# 2. the M7 tracks between neighbouring ports two tracks apart, over the south slices
+# 2. the M7 tracks between neighbouring ports two tracks apart, over the
+# south slices. With them closed the detailed router of this stage stood at
+# 61 violations from its 12th pass to its 14th, the 14th alone running for
+# 48 min, and was stopped after 1 h 53 min (runs/030_tap_columns.rst); the
+# top leaves them open.
 set blocked 0
-for {set i 0} {$i < [llength $south] - 1} {incr i} {
+for {set i 0} {[reroute_setting close_tracks 1] && $i < [llength $south] - 1} {incr i} {
   set a [lindex $south $i 0]
   set b [lindex $south [expr {$i + 1}] 0]
   if {$b - $a != 2 * $pitch} continue
