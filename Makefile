@@ -34,10 +34,11 @@ STAGE_SECTIONS_eco_vt = design place scan eco_vt
 STAGE_SECTIONS_eco_fix = design place scan route eco eco_fix
 STAGE_SECTIONS_eco_trim = design place scan eco eco_trim
 STAGE_SECTIONS_eco_close = design place scan eco eco_close
+STAGE_SECTIONS_eco_taps = design place scan route eco_taps
 STAGE_SECTIONS_final = design place scan eco
 STAGE_SECTIONS_report = design place scan
 STAGE_SECTIONS_views = design place scan views
-STAGES = floorplan pdn scan place cts groute route eco eco_reroute eco_vt eco_fix eco_trim eco_close final report views
+STAGES = floorplan pdn scan place cts groute route eco eco_reroute eco_vt eco_fix eco_trim eco_close eco_taps final report views
 stage_settings = $(BUILD_DIR)/settings/$(1).tcl
 RTL = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.rtl_files)
 SDC_FUNC = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.sdc_func)
@@ -69,7 +70,7 @@ COMMON = $(COMMON_KIT) $(TECH_TIMING)
 VIEWS_STAGE ?= place
 VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(BUILD_DIR)/views/$(LEVEL)$(suffix))
 
-.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco eco_reroute eco_vt eco_fix eco_trim eco_close final gds report check views partition-views signoff clean clean-level
+.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco eco_reroute eco_vt eco_fix eco_trim eco_close eco_taps final gds report check views partition-views signoff clean clean-level
 all: report check
 
 # technology set-up, common to every level
@@ -147,7 +148,10 @@ ECO_FIX_LEVELS = tcm_bank tcm_slice
 # levels whose eco_trim routes every net again ([eco_trim] reroute_all), and
 # whose chain ends with Vt swaps on its extraction (flow/eco_close.tcl)
 ECO_CLOSE_LEVELS = tcm_slice
-FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_CLOSE_LEVELS)),eco_close,$(if $(filter $(LEVEL),$(ECO_FIX_LEVELS)),eco_trim,$(if $(filter $(LEVEL),$(ECO_LEVELS)),eco_vt,route)))
+# levels whose chain ends with their south tap inputs' first loads moved onto
+# their ports' columns and only those nets routed again (flow/eco_taps.tcl)
+ECO_TAPS_LEVELS = tcm_bank
+FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_TAPS_LEVELS)),eco_taps,$(if $(filter $(LEVEL),$(ECO_CLOSE_LEVELS)),eco_close,$(if $(filter $(LEVEL),$(ECO_FIX_LEVELS)),eco_trim,$(if $(filter $(LEVEL),$(ECO_LEVELS)),eco_vt,route))))
 
 eco: route
 	@$(STAMP)/eco --in flow/extract.tcl flow/eco.tcl $(COMMON) $(call stage_settings,eco) $(SDC_FUNC) $(BUILD_DIR)/route.odb \
@@ -155,8 +159,10 @@ eco: route
 	  -- sh -c 'STAGE=route $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco.tcl'
 
 # levels whose south tap inputs are routed again on their ports' tracks
-# after the timing ECO (flow/eco_reroute.tcl), ahead of the Vt ECO
-ECO_REROUTE_LEVELS = tcm_bank
+# after the timing ECO, with every other net (flow/eco_reroute.tcl), ahead of
+# the Vt ECO. None: at the top its detailed router did not converge, with or
+# without the tracks between the ports closed (runs/030_tap_columns.rst).
+ECO_REROUTE_LEVELS =
 ECO_VT_FROM = $(if $(filter $(LEVEL),$(ECO_REROUTE_LEVELS)),eco_reroute,eco)
 
 eco_reroute: eco
@@ -189,6 +195,13 @@ eco_close: eco_trim
 	@$(STAMP)/eco_close --in flow/extract.tcl flow/eco_close.tcl $(COMMON) $(call stage_settings,eco_close) $(SDC_FUNC) $(BUILD_DIR)/eco_trim.odb \
 	  --out $(BUILD_DIR)/eco_close.odb --log $(BUILD_DIR)/logs/eco_close.log \
 	  -- sh -c 'STAGE=eco_trim $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco_close.tcl'
+
+# the south tap inputs' first loads onto their ports' columns, their nets
+# routed again among the kept wires
+eco_taps: eco_trim
+	@$(STAMP)/eco_taps --in flow/eco_taps.tcl flow/tap_columns.tcl flow/eco_route.tcl $(COMMON) $(call stage_settings,eco_taps) $(BUILD_DIR)/eco_trim.odb \
+	  --out $(BUILD_DIR)/eco_taps.odb --log $(BUILD_DIR)/logs/eco_taps.log \
+	  -- $(OPENROAD_RUN) flow/eco_taps.tcl
 
 final: $(FINAL_FROM)
 	@$(STAMP)/final --in flow/finish.tcl $(COMMON) $(call stage_settings,final) $(SDC_FUNC) $(BUILD_DIR)/$(FINAL_FROM).odb \
