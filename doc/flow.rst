@@ -145,10 +145,15 @@ table says otherwise.
      - ``flow/extract.tcl``, ``flow/eco_close.tcl``
      - ``eco_trim.odb``
      - ``eco_trim.spef``, ``eco_close.odb``
+   * - ``eco_taps``
+     - ``flow/eco_taps.tcl``, ``flow/tap_columns.tcl``, ``flow/eco_route.tcl``
+     - ``eco_trim.odb``
+     - ``eco_taps.odb``
    * - ``final``
      - ``flow/finish.tcl``
      - ``eco_vt.odb`` (``eco_trim.odb`` at a level listed in ``ECO_FIX_LEVELS``,
-       ``eco_close.odb`` at one listed in ``ECO_CLOSE_LEVELS``)
+       ``eco_close.odb`` at one listed in ``ECO_CLOSE_LEVELS``, ``eco_taps.odb``
+       at one listed in ``ECO_TAPS_LEVELS``)
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
    * - ``gds``
      - ``flow/stream_gds.py``
@@ -284,8 +289,13 @@ hold 14 ps better than sign-off (``runs/021_bank_eco_signoff.rst``).
   from its guides. Routing only the changed nets stopped twice on a pin without
   an access point (DRT-1231, ``runs/017_flow_correlation.rst``).
 
-At the levels listed in ``ECO_REROUTE_LEVELS`` (the top) ``flow/eco_reroute.tcl``
-follows on the timing ECO's extraction, before the Vt ECO. The tap inputs enter
+At the levels listed in ``ECO_REROUTE_LEVELS`` ``flow/eco_reroute.tcl``
+follows on the timing ECO's extraction, before the Vt ECO. No level is listed:
+on the top its detailed router did not converge, with the tracks between the
+ports closed (61 violations from its 12th pass on, stopped after 1 h 53 min)
+or open (5 violations beside an SRAM's pins from its 29th pass on, stopped in
+its 53rd), ``runs/030_tap_columns.rst``. ``flow/eco_taps.tcl`` (below) makes
+the first step of the tap inputs' move on the last ECO's database instead. The tap inputs enter
 on M7 at the south edge, two tracks apart, under the south slices, and reach their
 first loads on the spine's south edge over 166 um of M7; the router had moved
 most of those wires off their ports' tracks, with M6 jogs of up to 10 um to
@@ -305,10 +315,12 @@ that 30 first loads read over the slew limit at sign-off
   of the trunk buffer beside it, on the same input net, so that each slice's
   clock pin has a driver of its own at the same depth (``u_slice1`` read
   133.6 ps against the views' 115 ps in ``029``);
-* moves each south tap input's first load onto the first free site of the lowest
-  of ``rows`` rows whose input pin falls within ``column_tolerance`` of its
-  port's track, or failing that within ``fallback_tolerance``; more than
-  ``max_left`` first loads without such a site stop the stage;
+* moves each south tap input's first load onto its port's column
+  (``flow/tap_columns.tcl``): onto the first free site of the lowest of ``rows``
+  rows, from the lowest first load up, whose input pin falls within
+  ``column_tolerance`` of its port's track, or failing that within
+  ``fallback_tolerance``; more than ``max_left`` first loads without such a site
+  stop the stage;
 * where ``close_tracks`` is set, closes with a routing obstruction the M7 track
   between each two south ports that stand two tracks apart, over the south
   slices, the obstructions staying in the database for the later stages. The
@@ -401,6 +413,14 @@ cells that ``eco_trim`` had left alone at +6.0 ps. At the levels listed in
 ``eco_trim``'s own extraction: cells of paths under ``[eco_close]
 setup_margin`` move to the faster Vt, and a swap is undone where a hold path
 through the cell falls under ``hold_margin``. No cell moves and no wire.
+
+At the levels listed in ``ECO_TAPS_LEVELS`` (the top) ``flow/eco_taps.tcl`` is
+the last stage, on ``eco_trim``'s database: each south tap input's first load
+moves onto its port's column as in ``eco_reroute`` above (``flow/tap_columns.tcl``,
+``[eco_taps]`` settings), the moved cells are legalised with every other cell
+locked, and only the nets on their pins are routed again among the kept wires
+(``flow/eco_route.tcl``). Moving a first load changes no cell and no logic;
+its nets' wires change, which the sign-off's extraction times.
 
 Final database, GDS and views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
