@@ -149,8 +149,11 @@ ECO_FIX_LEVELS = tcm_bank tcm_slice
 # whose chain ends with Vt swaps on its extraction (flow/eco_close.tcl)
 ECO_CLOSE_LEVELS = tcm_slice
 # levels whose chain ends with their south tap inputs' first loads moved onto
-# their ports' columns and only those nets routed again (flow/eco_taps.tcl)
-ECO_TAPS_LEVELS = tcm_bank
+# their ports' columns and only those nets routed again (flow/eco_taps.tcl).
+# None yet: on the top its incremental global route of the 2,168 nets ran
+# for over 40 min without finishing (runs/030_tap_columns.rst), and no build
+# has been signed off with it.
+ECO_TAPS_LEVELS =
 FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_TAPS_LEVELS)),eco_taps,$(if $(filter $(LEVEL),$(ECO_CLOSE_LEVELS)),eco_close,$(if $(filter $(LEVEL),$(ECO_FIX_LEVELS)),eco_trim,$(if $(filter $(LEVEL),$(ECO_LEVELS)),eco_vt,route))))
 
 eco: route

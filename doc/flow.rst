@@ -295,7 +295,7 @@ on the top its detailed router did not converge, with the tracks between the
 ports closed (61 violations from its 12th pass on, stopped after 1 h 53 min)
 or open (5 violations beside an SRAM's pins from its 29th pass on, stopped in
 its 53rd), ``runs/030_tap_columns.rst``. ``flow/eco_taps.tcl`` (below) makes
-the first step of the tap inputs' move on the last ECO's database instead. The tap inputs enter
+the tap inputs' move on the last ECO's database instead. The tap inputs enter
 on M7 at the south edge, two tracks apart, under the south slices, and reach their
 first loads on the spine's south edge over 166 um of M7; the router had moved
 most of those wires off their ports' tracks, with M6 jogs of up to 10 um to
@@ -414,13 +414,15 @@ cells that ``eco_trim`` had left alone at +6.0 ps. At the levels listed in
 setup_margin`` move to the faster Vt, and a swap is undone where a hold path
 through the cell falls under ``hold_margin``. No cell moves and no wire.
 
-At the levels listed in ``ECO_TAPS_LEVELS`` (the top) ``flow/eco_taps.tcl`` is
+At the levels listed in ``ECO_TAPS_LEVELS`` (none yet) ``flow/eco_taps.tcl`` is
 the last stage, on ``eco_trim``'s database: each south tap input's first load
 moves onto its port's column as in ``eco_reroute`` above (``flow/tap_columns.tcl``,
 ``[eco_taps]`` settings), the moved cells are legalised with every other cell
 locked, and only the nets on their pins are routed again among the kept wires
 (``flow/eco_route.tcl``). Moving a first load changes no cell and no logic;
-its nets' wires change, which the sign-off's extraction times.
+its nets' wires change, which the sign-off's extraction times. On the top of
+``029`` its incremental global route of the 2,168 nets ran for over 40 min
+without finishing (``runs/030_tap_columns.rst``), so no level lists it yet.
 
 Final database, GDS and views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
