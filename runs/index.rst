@@ -333,3 +333,21 @@ estimates.
      - 0 DRC after 8 passes
      - n/a
      - 7 tap loads over 320 ps at the route stage (16 in ``028``)
+   * - ``030_tap_columns`` (try A)
+     - tcm_bank
+     - ``eco_reroute`` on ``029``'s timing ECO: tap first loads on their ports' columns, stronger drivers, tracks between the ports closed, every net routed again; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 61 after passes 12 and 13, stopped in pass 14 (1 h 53 min)
+     - n/a
+   * - ``030_tap_columns`` (try B)
+     - tcm_bank
+     - the same with the tracks open; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 from pass 29 to 49 at an SRAM's pins, stopped in pass 53 (1 h 37 min)
+     - n/a

@@ -47,7 +47,17 @@ swaps Vt on what that routing moved, and **the slice's sign-off reads
 synthesis on the slice's views, reads `SIGNOFF OPEN` with only `electrical`
 open (37 slew pins at SS, 4 at TT, 3 at FF) and `levels` passing; on this
 build flat timing, the slices' clock pins, the top's unit C and the top's
-placement margin fail the project's own checks. The RTL was frozen at commit `32ceb34`; one later
+placement margin fail the project's own checks. Run `030`
+(`runs/030_tap_columns.rst`) tried to close the top's tap-input slew by moving
+each tap input's first load onto its port's column: with every net of the top
+routed again after the move (new stage `eco_reroute`) the detailed router did
+not converge, with the tracks between the ports closed (61 violations) or
+open (5, at an SRAM's pins), and on the last ECO's database with only the
+moved cells' nets routed again (new stage `eco_taps`) the incremental global
+route did not finish; all three were stopped. No level runs either stage, so
+the committed flow builds `029`'s databases (its `eco_vt`, whose script
+changed, came out byte for byte at both levels), and every figure below is
+still `029`'s. The RTL was frozen at commit `32ceb34`; one later
 change (a registered copy of the fabric reset in each through-bus column) is
 listed with its reason in `doc/specification.rst`, section RTL freeze.
 
@@ -118,13 +128,21 @@ Open, each with its figure in `signoff/pending` (from `runs/029_slice_useful_ske
   wires (`026`), a spacing rule (`027`) and blockages before global routing
   (`028`) did not route or did not converge; closing the tracks between the
   ports after global routing routed and lowered most of them (16 to 7 pins
-  over at the route stage, `029`), not the worst, and is not in the flow. The
+  over at the route stage, `029`), not the worst, and is not in the flow.
+  On `029` most shifted wires lead to first loads standing up to 10 um off
+  their port's column; moving those loads onto their columns (1,044 of 1,084
+  find a site there) did not route in `030`, with every net routed again or
+  with the tap nets alone, and is in the flow (`eco_reroute`, `eco_taps`)
+  for no level. The
   other 7 pins were made by this build's ECO stages: halfway buffers on nets
   whose driver stays a BUFx2 or an OAI21x1 (worst 514.8 ps), and one
   clock-slew buffer whose input hangs far from its leaf's driver.
+  `eco_reroute` sizes such drivers up before `eco_fix` (110 resized and 8
+  buffers in `030`), but did not converge.
 - Slices' clock pins: the top's tree gives `u_slice1` 133.6 ps of slew at SS
   and 129.6 ps at FF, over the 115 / 110 ps that the slice's views are
-  written for (107.4 / 102.4 ps worst in `028`).
+  written for (107.4 / 102.4 ps worst in `028`). `eco_reroute` gives each
+  slice's clock pin a copy of its trunk buffer, but did not converge (`030`).
 - Flat timing at SS: `scan_in[1]` into `tap_channel[2]_reg/SI` at -7.6 ps.
   The top's sign-off reads that path at +26.1 ps: its port budget counts
   from the register that the SDC takes for `core_clk`'s mean arrival, and
@@ -183,7 +201,7 @@ that need not wait for the flow beside it, on `SIDE_THREADS` (default 6).
 |---|---|
 | `make LEVEL=tcm_slice place` | the slice through synthesis, floorplan, grid, scan flops and placement in `build/tcm_slice/` |
 | `make LEVEL=tcm_slice check` | the placement reports, the floorplan check and the flow gate |
-| `make LEVEL=tcm_slice cts` | the clock tree, scan stitching and repair (`groute`, `route`, `eco`, `eco_vt`, `eco_fix`, `eco_trim`, `final`, `gds` follow) |
+| `make LEVEL=tcm_slice cts` | the clock tree, scan stitching and repair (`groute`, `route`, `eco`, `eco_vt`, `eco_fix`, `eco_trim`, `eco_close` at the slice, `final`, `gds` follow; `eco_reroute` and `eco_taps` are at no level, `doc/flow.rst`) |
 | `python3 scripts/four_state.py` | the four-state simulation after reset |
 | `make LEVEL=tcm_bank place` | the top level on the slice's views |
 | `make signoff` | every level to GDS, `signoff run` on each, and the own checks (hours) |
