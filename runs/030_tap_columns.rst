@@ -205,6 +205,12 @@ Noticed and left alone:
   the five violations of try B sat among an SRAM's read-data pins, where
   the resized drivers stand closer to the macro than in ``029``. Why the
   router did not clear them was not examined further.
+* ``duplicates`` on this change: ``flow/eco_reroute.tcl`` repeats the fill and
+  routing tail of ``flow/eco.tcl`` and ``flow/eco_route.tcl``, and its report of
+  the first loads' distance from their tracks is the one at the end of
+  ``flow/eco_taps.tcl``. One procedure for each would change the scripts of
+  the stages that every level runs, and so run them again; it waits for a
+  rebuild.
 * Tcl reads a stage's script while it runs: editing ``flow/eco_vt.tcl``
   during the slice's ``eco_vt`` of try A stopped that stage with an invalid
   command (the stage ran again before the top went on, byte for byte).
