@@ -60,10 +60,12 @@ What each reset does alone:
      - Effect
    * - ``core_rst_n``
      - Clears every context, level state, signature, configuration word and
-       snapshot entry, the drop counts and the slice time. After release each slice
-       and the snapshot engine walk all addresses of their memories to clear them
-       (256 cycles). Tap words that arrive during the reset or the walk are dropped,
-       so every channel starts unmonitored and waits for its next frame start.
+       snapshot entry, the drop counts, the slices' DM holding registers and the
+       slice time. After release each slice and the snapshot engine walk all
+       addresses of their memories to clear them (256 cycles). Tap words that
+       arrive during the reset or the walk are dropped, so every channel starts
+       unmonitored and waits for its next frame start. Tap words sampled at the
+       ``tapN_`` pins from edge R0+257 on are taken.
        STATUS.core_ready is 0 until every walk has ended. An AXI access that needs
        the core domain (a slice window or a snapshot) while it is in reset or
        walking completes with SLVERR, and so does an access that was waiting for the
@@ -73,10 +75,12 @@ What each reset does alone:
        (IRQ_STATUS, IRQ_MASK, SECOND_COUNT) keep their values.
    * - ``cfg_rst_n``
      - Clears the AXI slave, IRQ_STATUS, IRQ_MASK and SECOND_COUNT. An access
-       in flight is abandoned without a response. Core-domain work already
-       started finishes, and its answer is discarded. Causes raised during the
-       reset are lost, and a second moved during it is not counted in
-       SECOND_COUNT. Monitoring is not disturbed.
+       in flight is abandoned without a response. ``cfg_rst_n`` is the AXI4-Lite
+       interface's ARESETn, so the master must be reset with it. Core-domain work
+       already started finishes, and its answer is discarded. The first
+       core-domain access after it can also wait for the abandoned one to
+       finish. Causes raised during the reset are lost, and a second moved
+       during it is not counted in SECOND_COUNT. Monitoring is not disturbed.
    * - ``fabric_rst_n``
      - Clears the three through-bus register stages.
 
@@ -138,17 +142,18 @@ AXI4-Lite slave
 
 The slave handles one access at a time. A write is taken when both the address and
 the data are valid, and ``axi_awready`` and ``axi_wready`` are raised together for
-one cycle. If a write and a read are both waiting in the same cycle, the write goes
-first. Address bits [1:0] are ignored. Byte lanes whose ``axi_wstrb`` bit is 0
-keep their old value, in registers and in memory words alike. A read or write of
-an unmapped address, a write to a read-only address and any access that the core
-domain cannot serve completes with SLVERR (2'b10) and read data 0; all else
-completes with OKAY. A register access completes within 4 ``cfg_clk`` cycles of
-the handshake; an access to a slice or a snapshot holds the response until the
-core domain answers. Because the level engine has priority over host accesses,
-that takes at most 700 ``core_clk`` cycles under the rated event load, whose 320
-events keep the engine busy for about 640 cycles before the access and the
-crossing.
+one cycle. The slave chooses at an edge at which it is idle. A write whose address
+and data are both valid then goes ahead of a valid read, and the chosen access is
+taken at the next edge. Address bits [1:0] are ignored. Byte lanes whose
+``axi_wstrb`` bit is 0 keep their old value, in registers and in memory words
+alike. A read or write of an unmapped address, a write to a read-only address and
+any access that the core domain cannot serve completes with SLVERR (2'b10) and
+read data 0; all else completes with OKAY. A register access completes within 4
+``cfg_clk`` cycles of the handshake; an access to a slice or a snapshot holds the
+response until the core domain answers. Because the level engine has priority over
+host accesses, that takes at most 700 ``core_clk`` cycles under the rated event
+load, whose 320 events keep the engine busy for about 640 cycles before the access
+and the crossing.
 
 Address map
 ~~~~~~~~~~~
@@ -208,11 +213,15 @@ Block registers
      - 0
      - Seconds moved since the ``cfg_clk`` reset, wrapping at 2^32.
 
-``irq`` is registered on ``cfg_clk`` and is high while any unmasked IRQ_STATUS bit
-is set. A cause reaches IRQ_STATUS at most 8 ``core_clk`` cycles after the event
-that raised it. Where a cause and a write of 1 to clear it meet in one cycle, the
-cause wins and the bit stays set. Every pulse of a cause sets its bit, however
-close it follows the previous one or a clear.
+Offsets in this range that name no register are unmapped. Bits that the table
+does not name read 0, and writes to them are ignored.
+
+``irq`` is high while any unmasked IRQ_STATUS bit is set. It is registered from
+IRQ_STATUS and IRQ_MASK, so it follows them one ``cfg_clk`` cycle later. A cause
+reaches IRQ_STATUS at most 8 ``core_clk`` cycles after the event that raised it.
+Where a cause and a write of 1 to clear it meet in one cycle, the cause wins and
+the bit stays set. Every pulse of a cause sets its bit, however close it follows
+the previous one or a clear.
 
 Slice window
 ~~~~~~~~~~~~
@@ -426,7 +435,8 @@ previous word, and after row 4, column 3824 the position continues at row 1,
 column 1 of the next frame. Frame 1 of a channel starts at its first frame start.
 A frame start always ends the channel's previous frame at lane s: the bytes below
 lane s count towards that frame's BIP-8, whatever position the channel had
-reached, so a frame start that comes early or late realigns the channel at once.
+reached. They give no row event, and the position does not wrap among them. A
+frame start that comes early or late thus realigns the channel at once.
 
 BIP-8
 ~~~~~
@@ -519,11 +529,15 @@ Per level and frame
   levels that differ have toggled. Toggles set their toggle-seen bits. If the time
   is not valid, the slice time of the event is stored with the mask of the levels
   that toggled and the time becomes valid; otherwise the overrun bit is set.
+  Every PM&TCM byte stores all seven DM bits as the previous ones, monitored or
+  not.
 
-The slice time counts ``core_clk`` cycles and is 0 in the first cycle in which the
-slice runs after its reset. The time stored for a toggle is the slice time of the
-cycle in which its word was on the slice's tap pins, which is two cycles after it
-was on the block's ``tapN_`` pins.
+The slice time counts ``core_clk`` cycles. A word that the slice samples at its tap
+pins at edge R+k, where R is the first edge that samples its ``core_rst_n`` high,
+has slice time k. On the block's ``tapN_`` pins that word was sampled at edge
+R0+1+k. The time stored for a toggle is the slice time of the cycle in which its
+word was on the slice's tap pins, which is two cycles after it was on the block's
+``tapN_`` pins.
 
 Event queue and level engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -540,7 +554,8 @@ Host accesses, DM captures and snapshot reads use the memories only in cycles th
 the engine leaves free, and each completes as one read and one write with no
 engine access between them. So every error of a channel lands in exactly one
 second's snapshot, and an event and a host access to the same channel take effect
-in the order in which they reach the memories.
+in the order in which they reach the memories. A host access and a snapshot read
+of the same channel take effect in either order, each whole.
 
 Rated envelope: 160 ODU0 channels (one word each every 206 cycles) with aligned
 frames, whatever the order of the calendar, lose no event; this includes rows that
@@ -556,6 +571,8 @@ clears each channel's 14 counters and its dropped flag through the slice's
 snapshot port and writes the entry with bit 252 set. When all four slices are
 done it raises IRQ cause 12 and SECOND_COUNT counts up by one. A tick that finds
 the engine busy or the core domain not ready is ignored and raises cause 13.
+A walk takes at least 1,024 ``core_clk`` cycles, four for each channel, and longer
+while a slice's level engine is busy.
 Counters that saturate stay at 262,143 until moved.
 
 The slice partition
@@ -578,7 +595,8 @@ The slice partition
    * - ``core_rst_n``
      - in
      - 1
-     - Synchronous reset from the top, already synchronised
+     - Synchronous reset from the top, already synchronised; held low for at
+       least 16 cycles
    * - ``tap_valid``, ``tap_channel``, ``tap_data``, ``tap_sof``, ``tap_sof_lane``
      - in
      - 1, 8, 256, 1, 5
@@ -610,7 +628,8 @@ The slice partition
    * - ``host_clearing``
      - out
      - 1
-     - High during reset and the clearing walk
+     - High during reset and the clearing walk. It goes low after the 256th edge
+       that samples ``core_rst_n`` high, and tap words are taken from the next edge.
    * - ``snap_req``, ``snap_channel``
      - in
      - 1, 8
