@@ -35,10 +35,11 @@ STAGE_SECTIONS_eco_fix = design place scan route eco eco_fix
 STAGE_SECTIONS_eco_trim = design place scan eco eco_trim
 STAGE_SECTIONS_eco_close = design place scan eco eco_close
 STAGE_SECTIONS_eco_taps = design place scan route eco_taps
+STAGE_SECTIONS_eco_drivers = design place scan route eco_drivers
 STAGE_SECTIONS_final = design place scan eco
 STAGE_SECTIONS_report = design place scan
 STAGE_SECTIONS_views = design place scan views
-STAGES = floorplan pdn scan place cts groute route eco eco_reroute eco_vt eco_fix eco_trim eco_close eco_taps final report views
+STAGES = floorplan pdn scan place cts groute route eco eco_reroute eco_vt eco_fix eco_trim eco_close eco_taps eco_drivers final report views
 stage_settings = $(BUILD_DIR)/settings/$(1).tcl
 RTL = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.rtl_files)
 SDC_FUNC = $(shell $(PYTHON) flow/settings.py $(LEVEL) get design.sdc_func)
@@ -70,7 +71,7 @@ COMMON = $(COMMON_KIT) $(TECH_TIMING)
 VIEWS_STAGE ?= place
 VIEWS = $(foreach suffix,.lef _SS.lib _TT.lib _FF.lib,$(BUILD_DIR)/views/$(LEVEL)$(suffix))
 
-.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco eco_reroute eco_vt eco_fix eco_trim eco_close eco_taps final gds report check views partition-views signoff clean clean-level
+.PHONY: all tech settings synth floorplan pdn scan place cts groute route eco eco_reroute eco_vt eco_fix eco_trim eco_close eco_taps eco_drivers final gds report check views partition-views signoff clean clean-level
 all: report check
 
 # technology set-up, common to every level
@@ -154,7 +155,11 @@ ECO_CLOSE_LEVELS = tcm_slice
 # for over 40 min without finishing (runs/030_tap_columns.rst), and no build
 # has been signed off with it.
 ECO_TAPS_LEVELS =
-FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_TAPS_LEVELS)),eco_taps,$(if $(filter $(LEVEL),$(ECO_CLOSE_LEVELS)),eco_close,$(if $(filter $(LEVEL),$(ECO_FIX_LEVELS)),eco_trim,$(if $(filter $(LEVEL),$(ECO_LEVELS)),eco_vt,route))))
+# levels whose chain ends with stronger drivers for the nets over the slew
+# limit and a driver of its own for each partition clock pin, only those
+# nets routed again (flow/eco_drivers.tcl)
+ECO_DRIVERS_LEVELS =
+FINAL_FROM = $(if $(filter $(LEVEL),$(ECO_DRIVERS_LEVELS)),eco_drivers,$(if $(filter $(LEVEL),$(ECO_TAPS_LEVELS)),eco_taps,$(if $(filter $(LEVEL),$(ECO_CLOSE_LEVELS)),eco_close,$(if $(filter $(LEVEL),$(ECO_FIX_LEVELS)),eco_trim,$(if $(filter $(LEVEL),$(ECO_LEVELS)),eco_vt,route)))))
 
 eco: route
 	@$(STAMP)/eco --in flow/extract.tcl flow/eco.tcl $(COMMON) $(call stage_settings,eco) $(SDC_FUNC) $(BUILD_DIR)/route.odb \
@@ -205,6 +210,14 @@ eco_taps: eco_trim
 	@$(STAMP)/eco_taps --in flow/eco_taps.tcl flow/tap_columns.tcl flow/eco_route.tcl $(COMMON) $(call stage_settings,eco_taps) $(BUILD_DIR)/eco_trim.odb \
 	  --out $(BUILD_DIR)/eco_taps.odb --log $(BUILD_DIR)/logs/eco_taps.log \
 	  -- $(OPENROAD_RUN) flow/eco_taps.tcl
+
+# stronger drivers and the partitions' own clock drivers, their nets routed
+# again among the kept wires
+eco_drivers: eco_trim
+	@$(STAMP)/eco_drivers --in flow/extract.tcl flow/eco_drivers.tcl flow/weak_drivers.tcl flow/eco_route.tcl $(COMMON) \
+	  $(call stage_settings,eco_drivers) $(SDC_FUNC) $(BUILD_DIR)/eco_trim.odb \
+	  --out $(BUILD_DIR)/eco_drivers.odb --log $(BUILD_DIR)/logs/eco_drivers.log \
+	  -- sh -c 'STAGE=eco_trim $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco_drivers.tcl'
 
 final: $(FINAL_FROM)
 	@$(STAMP)/final --in flow/finish.tcl $(COMMON) $(call stage_settings,final) $(SDC_FUNC) $(BUILD_DIR)/$(FINAL_FROM).odb \

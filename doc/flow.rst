@@ -149,11 +149,17 @@ table says otherwise.
      - ``flow/eco_taps.tcl``, ``flow/tap_columns.tcl``, ``flow/eco_route.tcl``
      - ``eco_trim.odb``
      - ``eco_taps.odb``
+   * - ``eco_drivers``
+     - ``flow/extract.tcl``, ``flow/eco_drivers.tcl``, ``flow/weak_drivers.tcl``,
+       ``flow/eco_route.tcl``
+     - ``eco_trim.odb``
+     - ``eco_trim.spef``, ``eco_drivers.odb``
    * - ``final``
      - ``flow/finish.tcl``
      - ``eco_vt.odb`` (``eco_trim.odb`` at a level listed in ``ECO_FIX_LEVELS``,
        ``eco_close.odb`` at one listed in ``ECO_CLOSE_LEVELS``, ``eco_taps.odb``
-       at one listed in ``ECO_TAPS_LEVELS``)
+       at one listed in ``ECO_TAPS_LEVELS``, ``eco_drivers.odb`` at one listed in
+       ``ECO_DRIVERS_LEVELS``)
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
    * - ``gds``
      - ``flow/stream_gds.py``
@@ -423,6 +429,17 @@ locked, and only the nets on their pins are routed again among the kept wires
 its nets' wires change, which the sign-off's extraction times. On the top of
 ``029`` its incremental global route of the 2,168 nets ran for over 40 min
 without finishing (``runs/030_tap_columns.rst``), so no level lists it yet.
+
+At the levels listed in ``ECO_DRIVERS_LEVELS`` (none yet) ``flow/eco_drivers.tcl``
+is the last stage, on ``eco_trim``'s database and extraction. It takes the first
+two steps of ``eco_reroute`` above (``flow/weak_drivers.tcl``, ``[eco_drivers]``
+settings): stronger drivers for the nets over ``max_transition`` at SS, the
+timing ECO's clock-slew buffers halfway to their drivers, and a copy of the
+trunk buffer for each clock pin of a ``partition_masters`` block that shares
+its net with another (the SRAMs are blocks too, and keep their nets). The new,
+resized and moved cells are legalised with every other cell locked, and only
+the nets on their pins, with the trunk nets that lost a pin to a copy, are
+routed again among the kept wires (``flow/eco_route.tcl``).
 
 Final database, GDS and views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
