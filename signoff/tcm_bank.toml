@@ -65,14 +65,16 @@ reason = "outside reset pins, asynchronous to every clock, synchronised on both 
 # list there.
 
 # Bit 255 of each slice's snapshot word is tied to zero inside the slice,
-# so its view gives the pin no arc and the top's register on it reads it as
-# asynchronous.
+# so its view gives that pin no arc, and the top's register that stores it,
+# bit 255 of the slice's SRAM word (sram_write_data[256s+255]), reads it as
+# asynchronous. Only that pin and those four registers are named: any other
+# snap_rdata bit without an arc is a fault of the slice's views.
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.snap_rdata"]
-to = ["sram_write_data[*]_reg"]
+from = ["u_slice*.snap_rdata[255]"]
+to = ["sram_write_data[255]_reg", "sram_write_data[511]_reg", "sram_write_data[767]_reg", "sram_write_data[1023]_reg"]
 modes = ["func"]
-reason = "bit 255 of the slice's snapshot word is a constant zero, stored unchanged by the top"
+reason = "bit 255 of each slice's snapshot word is a constant zero, stored unchanged by the top in bit 255 of that slice's SRAM word"
 
 # AXI4-Lite as the register map uses it: 32-bit registers at word
 # addresses, and responses OKAY (00) or SLVERR (10).
