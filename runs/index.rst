@@ -351,3 +351,39 @@ estimates.
      - n/a
      - 5 from pass 29 to 49 at an SRAM's pins, stopped in pass 53 (1 h 37 min)
      - n/a
+   * - ``031_clean_checkout``
+     - tcm_slice
+     - ``make signoff`` from a clean checkout of ``094dd02`` into an empty build folder, ``signoff run``
+     - +12.1 at sign-off (``SIGNOFF PASS``)
+     - 0
+     - +25.7 SS, +18.6 TT, +8.9 FF
+     - 0
+     - routing pass; sign-off DRC pass
+     - die 39,676 um2, 55.99 mW
+   * - ``031_clean_checkout``
+     - tcm_bank
+     - the same run, top from synthesis on the slice's views; not finished when recorded
+     - -66.4 routed, extracted (as ``029``)
+     - -967.5
+     - +4.3 SS, -12.1 FF, routed
+     - 0
+     - 0 after 9 passes (route stage)
+     - n/a
+   * - ``031_clean_checkout`` (trial)
+     - tcm_slice
+     - ``eco_drivers`` on a copy of the slice's ``route.odb``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,731 to 0 in 7 passes, 152 nets
+     - 59 drivers resized, 15 buffers
+   * - ``031_clean_checkout`` (preview)
+     - tcm_bank
+     - ``signoff run --only crossings,electrical`` on the routed top, entries wide and narrowed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - crossings 4 of 4 both; electrical 7 of 13, slew items only fail

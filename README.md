@@ -57,7 +57,15 @@ moved cells' nets routed again (new stage `eco_taps`) the incremental global
 route did not finish; all three were stopped. No level runs either stage, so
 the committed flow builds `029`'s databases (its `eco_vt`, whose script
 changed, came out byte for byte at both levels), and every figure below is
-still `029`'s. The RTL was frozen at commit `32ceb34`; one later
+still `029`'s. Run `031` (`runs/031_clean_checkout.rst`) is `make signoff`
+from a clean checkout of commit `094dd02` on a new machine, into an empty
+build folder: the slice came out figure for figure as in `029` and its
+sign-off reads `SIGNOFF PASS` again; the top's stages matched `029` as far
+as they had run (through its routing and into the ECO stage) when the
+record was written, and its sign-off has not run on that build. The top's
+snapshot crossing and its slew row in `signoff/pending` are narrowed to
+what their reasons cover; read on that build's routed top, they take the
+same four crossings and only the slew items. The RTL was frozen at commit `32ceb34`; one later
 change (a registered copy of the fabric reset in each through-bus column) is
 listed with its reason in `doc/specification.rst`, section RTL freeze.
 
@@ -81,7 +89,7 @@ from synthesis.
 | Mutants, slice, as a release counts them | 85% of 30, 70% of 20 in control | 27 of 30 (90.0%), 100% in control | `runs/024_mutant_tests.rst` |
 | Coverage, slice | 90% of lines and branches | 100.0% lines, 99.5% branches | `runs/023_release_1_0.rst` |
 | Slice utilisation and outline | 53%, about 1.5:1, die at most 39,677 um2 | 53.4%, 1.487:1, 242.892 x 163.350 um (39,676 um2) | `runs/023_release_1_0.rst` |
-| Slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `runs/029_slice_useful_skew.rst` |
+| Slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed, again from a clean checkout in `031` | `runs/029_slice_useful_skew.rst`, `runs/031_clean_checkout.rst` |
 | Slice routing, DRC, LVS | clean | routing, DRC and LVS pass | `runs/029_slice_useful_skew.rst` |
 | Slice setup / hold at sign-off | >= 0 | setup +12.1 ps; hold +25.7 / +18.6 / +8.9 ps (SS / TT / FF), pass in both modes | `runs/029_slice_useful_skew.rst` |
 | Slice slew, port skew, clock slew | locked limits | no pin over 320 ps at any corner (worst 309.8 ps); port skew 45.9 ps worst (bar 50), clock slew 41.8 ps (bar 60) | `runs/029_slice_useful_skew.rst` |
@@ -115,9 +123,11 @@ Closed: the specification, the RTL of both levels, the reference model and the
 self-checking testbench, the constraints of both levels in both modes, the flow
 from synthesis to GDS with its ECO stages, the hand-off views (`make handoff`),
 release 1.0 with its record, and **the slice, `SIGNOFF PASS`** on the build of
-`runs/029_slice_useful_skew.rst` (its own checks pass there but unit C). That
-build came from the folder of earlier runs, not from a clean checkout; one
-`make signoff` from a clean checkout of this commit has not been run.
+`runs/029_slice_useful_skew.rst` (its own checks pass there but unit C),
+built again from a clean checkout with the same figures in
+`runs/031_clean_checkout.rst`. The top has not been built to sign-off from a
+clean checkout: in `031` it had reached its ECO stage, with every figure as
+in `029`, when the record was written.
 
 Open, each with its figure in `signoff/pending` (from `runs/029_slice_useful_skew.rst`):
 
@@ -138,11 +148,14 @@ Open, each with its figure in `signoff/pending` (from `runs/029_slice_useful_ske
   whose driver stays a BUFx2 or an OAI21x1 (worst 514.8 ps), and one
   clock-slew buffer whose input hangs far from its leaf's driver.
   `eco_reroute` sizes such drivers up before `eco_fix` (110 resized and 8
-  buffers in `030`), but did not converge.
+  buffers in `030`), but did not converge. The stage `eco_drivers` does the
+  same on the last ECO's database with only the changed nets routed again;
+  it routed clean in a trial on the slice (`031`) and no level runs it yet.
 - Slices' clock pins: the top's tree gives `u_slice1` 133.6 ps of slew at SS
   and 129.6 ps at FF, over the 115 / 110 ps that the slice's views are
   written for (107.4 / 102.4 ps worst in `028`). `eco_reroute` gives each
-  slice's clock pin a copy of its trunk buffer, but did not converge (`030`).
+  slice's clock pin a copy of its trunk buffer, but did not converge (`030`);
+  `eco_drivers` makes the same copies, and has not run on the top.
 - Flat timing at SS: `scan_in[1]` into `tap_channel[2]_reg/SI` at -7.6 ps.
   The top's sign-off reads that path at +26.1 ps: its port budget counts
   from the register that the SDC takes for `core_clk`'s mean arrival, and
@@ -153,7 +166,13 @@ Open, each with its figure in `signoff/pending` (from `runs/029_slice_useful_ske
   `rc-per-level` from `028`'s figures and not built.
 - Stage margins: the top's placement reads 116.6 ps (functional) and
   137.5 ps (shift) better than sign-off; its clock tree and global route,
-  and every stage of the slice, are within the bound.
+  and every stage of the slice, are within the bound. The cause (`031`):
+  with ideal clocks the paths between the top and the slices count the
+  views' own clock-tree delays (295.1 ps at a slice's input), which the
+  built tree, balanced to their mean of 351.1 ps with the top's registers
+  spread over 116 ps, misses by about 100 ps. The top's placement repairs
+  nothing at +175.5 ps, so a placement margin of its own would change no
+  cell; the margins are the technology's, shared by both levels.
 - The ECO stage, and at the slice the last ECO, route every net again from
   their guides, which moves the long read paths by tens of picoseconds either
   way from one build to the next (`runs/027_top_slew_eco.rst`).
