@@ -23,7 +23,7 @@ every sign-off figure came out as in ``029``: ``eco_vt.odb`` has the MD5 sum
 that ``029``'s had (``f474ddb1...``), ``eco_trim`` moved the same 17 cells to
 a faster Vt and put the skew buffer on ``host_rdata[29]_reg`` and
 ``[26]_reg`` (+6.0 ps at SS before its routing), and
-``signoff run signoff/tcm_slice.toml -j 6`` (22:15 to 22:55)::
+``signoff run signoff/tcm_slice.toml -j 6`` (22:15 to 22:58)::
 
     tcm_slice figures: bench_tap_gbps=1024 bench_window_start_ns=4434 bench_window_end_ns=52434 synth_cells=64754 die_area_um2=39676 core_area_um2=37940 cell_area_um2=11213 wire_length_um=6.1365e+05 power_mw=55.985 period_ns=1 setup_slack_ns=0.012056 hold_slack_ns=0.00888 timed_endpoints=66920 exceptions=4 excepted_endpoints=0
     SIGNOFF PASS tcm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -69,7 +69,7 @@ them the figures of ``029`` stand.
 .. image:: img/tcm_bank_route_031.png
    :alt: tcm_bank routed, before the ECO stages, in this run
 
-The slice's final layout, identical to ``029``'s:
+The slice's final layout in this run:
 
 .. image:: img/tcm_slice_final_031.png
    :alt: tcm_slice final layout of this run
@@ -98,14 +98,16 @@ placement parasitics:
 
 With an ideal clock, the view's clock-tree delay comes off a slice input's
 required time (295.1 ps) and off a slice output's arc (585.7 less 176.9, that
-is 408.8 ps), so every top register stands exactly that far behind the
-slices' pins. The top's tree instead clocks its registers at the slices' pins
-plus the views' mean insertion (351.1 ps at SS, ``cts_trunk.txt``), with the
-registers spread from 620.6 to 736.6 ps and the slices' pins at 311.7 to
-323.0 ps. Both directions of the paths between the top and the slices
-therefore read about 100 ps better at placement than once the tree is
-built (103 ps on the first path above, 103 ps on the second); the clock-tree and global-route stages read within the bound
-(-17.8 and -26.3 ps in ``029``). The top's placement repaired nothing at
+is 408.8 ps), so the slices' registers are timed as if clocked with the top's
+own. The top's tree instead clocks its registers at the slices' pins plus the
+views' mean insertion (351.1 ps at SS, ``cts_trunk.txt``), with the registers
+spread from 620.6 to 736.6 ps and the slices' pins at 311.7 to 323.0 ps: on
+the first path above the top's register is clocked 107 ps later than the
+view's 295.1 ps allows for, and on the second the slice's register launches
+at 759.3 ps, 129 ps after its capturing register. Both directions of the paths
+between the top and the slices therefore read about 100 ps better at placement
+than once the tree is built (103 ps on each path above); the clock-tree and
+global-route stages read within the bound (-17.8 and -26.3 ps in ``029``). The top's placement repaired nothing at
 175.5 ps, so a placement margin of its own that covers this would change no
 cell; the technology's margins are shared by both levels, and a margin per
 level is not written yet.
@@ -124,8 +126,7 @@ drivers resized, 15 buffers beside logic gates and registers, 2 SRAM clock
 pins given a copy of their driver (which led to the ``partition_masters``
 setting, below), 78 cells legalised with the rest locked, the wires of 152
 nets removed, and the detailed router went from 2,731 violations to 0 in 7
-passes (2,731, 71, 44, 8, 7, 7, 0). The trial's
-database was not timed. The copy step now takes only blocks that
+passes (2,731, 71, 44, 8, 7, 7, 0). The trial's database was not timed. The copy step now takes only blocks that
 ``[eco_drivers] partition_masters`` names (``tcm_slice``), since the SRAMs are
 blocks too; no trial ran after that change.
 
