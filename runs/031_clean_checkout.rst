@@ -12,7 +12,7 @@ and slew row narrowed to what their reasons cover.
 The run did not reach the top's sign-off before this record was written: the
 slice took 3 h 16 min from synthesis to GDS (2 h 3 min in ``027`` on the
 earlier machine; here a CI run and the trial below ran beside it for part of
-the time), and the top, which started at 22:15, was in its ECO stage. Every
+the time), and the top, which started at 22:15, was at its ``eco_fix``. Every
 top figure below that is not from this run says which run it is from.
 
 Slice
@@ -56,15 +56,18 @@ stages' own reports (setup WNS at SS with failing endpoints; hold at SS / FF):
      - +12.6 ps; +23.4 / +8.5 ps (FF -28.1 ps on 584 endpoints before it)
    * - Routed (23:04 to 23:29, 15,336 violations to 0 in 9 passes), extracted
      - -66.4 ps (62); +4.3 / -12.1 ps (71)
-   * - ECO (from 23:31)
+   * - ECO (23:31 to 00:29), extracted
      - 3,378 new or resized cells, the wires of all 33,551 nets removed,
-       18,356 violations after the first pass
+       18,356 violations to 0 in 22 passes; +1.8 ps; +23.9 / +3.6 ps
+   * - Vt ECO
+     - +27.9 ps (113 cells); +23.9 / +3.6 ps
 
-When this record was written the ECO stage's detailed router was in its second
-pass. A stop ends every run, so this build's ``eco_vt``, ``eco_fix``,
-``eco_trim``, final database, GDS, the top's sign-off, its hand-off views,
-flat timing of both levels and the top's own checks did not run here; for
-them the figures of ``029`` stand.
+The top's ``eco_vt.odb`` has the MD5 sum of ``029``'s (``4b47d414...``), so
+the top is the same database as ``029``'s through its Vt ECO. When this record
+was written ``eco_fix`` was running. A stop ends every run, so this build's
+``eco_fix``, ``eco_trim``, final database, GDS, the top's sign-off, its
+hand-off views, flat timing of both levels and the top's own checks did not
+run here; for them the figures of ``029`` stand.
 
 .. image:: img/tcm_bank_route_031.png
    :alt: tcm_bank routed, before the ECO stages, in this run

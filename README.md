@@ -60,9 +60,9 @@ changed, came out byte for byte at both levels), and every figure below is
 still `029`'s. Run `031` (`runs/031_clean_checkout.rst`) is `make signoff`
 from a clean checkout of commit `094dd02` on a new machine, into an empty
 build folder: the slice came out figure for figure as in `029` and its
-sign-off reads `SIGNOFF PASS` again; the top's stages matched `029` as far
-as they had run (through its routing and into the ECO stage) when the
-record was written, and its sign-off has not run on that build. The top's
+sign-off reads `SIGNOFF PASS` again; the top came out as `029`'s database
+through its Vt ECO (the same MD5 sum), and its later stages and sign-off had
+not run on that build when it was recorded. The top's
 snapshot crossing and its slew row in `signoff/pending` are narrowed to
 what their reasons cover; read on that build's routed top, they take the
 same four crossings and only the slew items. The RTL was frozen at commit `32ceb34`; one later
@@ -126,8 +126,8 @@ release 1.0 with its record, and **the slice, `SIGNOFF PASS`** on the build of
 `runs/029_slice_useful_skew.rst` (its own checks pass there but unit C),
 built again from a clean checkout with the same figures in
 `runs/031_clean_checkout.rst`. The top has not been built to sign-off from a
-clean checkout: in `031` it had reached its ECO stage, with every figure as
-in `029`, when the record was written.
+clean checkout: in `031` it was the same database as `029`'s through its Vt
+ECO when the record was written.
 
 Open, each with its figure in `signoff/pending` (from `runs/029_slice_useful_skew.rst`):
 
