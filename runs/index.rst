@@ -362,12 +362,12 @@ estimates.
      - die 39,676 um2, 55.99 mW
    * - ``031_clean_checkout``
      - tcm_bank
-     - the same run, top from synthesis on the slice's views; not finished when recorded
-     - -66.4 routed, extracted (as ``029``)
-     - -967.5
-     - +4.3 SS, -12.1 FF, routed
+     - the same run, top from synthesis on the slice's views, through the Vt ECO (the same database as ``029``'s); not finished when recorded
+     - +27.9 at the Vt ECO (as ``029``)
      - 0
-     - 0 after 9 passes (route stage)
+     - +23.9 SS, +3.6 FF
+     - 0
+     - 0 after 9 passes (route), 0 after 22 (ECO)
      - n/a
    * - ``031_clean_checkout`` (trial)
      - tcm_slice
