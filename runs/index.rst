@@ -387,3 +387,30 @@ estimates.
      - n/a
      - n/a
      - crossings 4 of 4 both; electrical 7 of 13, slew items only fail
+   * - ``032_top_signoff``
+     - tcm_slice
+     - ``make signoff`` at ``e5ea517`` in ``031``'s build folder; every stage current, ``signoff run`` again
+     - +12.1 at sign-off (``SIGNOFF PASS``)
+     - 0
+     - +25.7 SS, +18.6 TT, +8.9 FF
+     - 0
+     - routing pass; sign-off DRC pass
+     - die 39,676 um2, 55.99 mW
+   * - ``032_top_signoff``
+     - tcm_bank
+     - the same run, top from ``eco_fix`` on to GDS, ``signoff run`` with the narrowed crossing and slew row
+     - +18.9 at sign-off (as ``029``)
+     - 0
+     - +23.5 SS, +18.7 TT, +7.8 FF; +7.5 FF in shift mode
+     - 0
+     - 5,358 to 0 in 6 passes (``eco_fix``); sign-off DRC pass
+     - die 215,752 um2, 274.74 mW
+   * - ``032_top_signoff`` (set-up)
+     - tcm_bank
+     - the wide entries on the same final database; a scratch SDC with tight capacitance and fanout limits against both rows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - crossings 4 of 4 both; wide row open on capacitance and fanout, narrowed row ``SIGNOFF FAIL``

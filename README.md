@@ -61,11 +61,17 @@ still `029`'s. Run `031` (`runs/031_clean_checkout.rst`) is `make signoff`
 from a clean checkout of commit `094dd02` on a new machine, into an empty
 build folder: the slice came out figure for figure as in `029` and its
 sign-off reads `SIGNOFF PASS` again; the top came out as `029`'s database
-through its Vt ECO (the same MD5 sum), and its later stages and sign-off had
-not run on that build when it was recorded. The top's
+through its Vt ECO (the same MD5 sum), when a stop ended the run. Run `032`
+(`runs/032_top_signoff.rst`) is `make signoff` at commit `e5ea517` in that
+folder: the top ran its last stages to GDS figure for figure as in `029`, the
+slice's sign-off reads `SIGNOFF PASS` again, and **the top's sign-off reads
+`SIGNOFF OPEN`, 29 passed, open: electrical (slew alone)**, as in `029`, so
+both levels now stand on one build from a clean checkout. The top's
 snapshot crossing and its slew row in `signoff/pending` are narrowed to
-what their reasons cover; read on that build's routed top, they take the
-same four crossings and only the slew items. The RTL was frozen at commit `32ceb34`; one later
+what their reasons cover: on that final database they take the same four
+crossings and only the six slew items, and a capacitance or fanout failure
+made with a scratch SDC gives `SIGNOFF FAIL` with the narrowed row where the
+wide row took it as open. The RTL was frozen at commit `32ceb34`; one later
 change (a registered copy of the fabric reset in each through-bus column) is
 listed with its reason in `doc/specification.rst`, section RTL freeze.
 
@@ -79,7 +85,9 @@ clean checkout, which rebuilt the slice of `023` unchanged and the top with
 the last ECO's new steps; `028` built the slice from its Vt ECO on with the
 last ECO in its chain, and the top again from synthesis; `029` built the
 slice from its last ECO on with useful skew and `eco_close`, and the top again
-from synthesis.
+from synthesis; `031` and `032` are one `make signoff` from a clean checkout
+into an empty folder, split by a stop, which gave `029`'s databases and
+figures at both levels.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -89,7 +97,7 @@ from synthesis.
 | Mutants, slice, as a release counts them | 85% of 30, 70% of 20 in control | 27 of 30 (90.0%), 100% in control | `runs/024_mutant_tests.rst` |
 | Coverage, slice | 90% of lines and branches | 100.0% lines, 99.5% branches | `runs/023_release_1_0.rst` |
 | Slice utilisation and outline | 53%, about 1.5:1, die at most 39,677 um2 | 53.4%, 1.487:1, 242.892 x 163.350 um (39,676 um2) | `runs/023_release_1_0.rst` |
-| Slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed, again from a clean checkout in `031` | `runs/029_slice_useful_skew.rst`, `runs/031_clean_checkout.rst` |
+| Slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed, again from a clean checkout in `031` and on the same build in `032` | `runs/029_slice_useful_skew.rst`, `runs/031_clean_checkout.rst`, `runs/032_top_signoff.rst` |
 | Slice routing, DRC, LVS | clean | routing, DRC and LVS pass | `runs/029_slice_useful_skew.rst` |
 | Slice setup / hold at sign-off | >= 0 | setup +12.1 ps; hold +25.7 / +18.6 / +8.9 ps (SS / TT / FF), pass in both modes | `runs/029_slice_useful_skew.rst` |
 | Slice slew, port skew, clock slew | locked limits | no pin over 320 ps at any corner (worst 309.8 ps); port skew 45.9 ps worst (bar 50), clock slew 41.8 ps (bar 60) | `runs/029_slice_useful_skew.rst` |
@@ -98,7 +106,7 @@ from synthesis.
 | Slice scan shift | every chain | 8 of 8 chains, 16,015 flops | `runs/029_slice_useful_skew.rst` |
 | Slice SLVT share | at most 28% | 4.4% | `runs/023_release_1_0.rst` |
 | Slice clock insertion, SS | reported | 347.3 to 427.9 ps (`doc/tables.rst`) | `runs/023_release_1_0.rst` |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 29 passed, open: electrical; levels pass | `runs/029_slice_useful_skew.rst` |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 29 passed, open: electrical (slew items only); levels pass; again from a clean checkout in `032`, with the narrowed crossing and slew row | `runs/029_slice_useful_skew.rst`, `runs/032_top_signoff.rst` |
 | Top routing | no overflow, no violation | routing check pass | `runs/029_slice_useful_skew.rst` |
 | Top setup / hold at sign-off | >= 0 | setup +18.9 ps; hold +23.5 / +18.7 / +7.8 ps (SS / TT / FF), +7.5 ps at FF in shift mode, pass | `runs/029_slice_useful_skew.rst` |
 | Top port skew, clock slew | 50 ps | `fabric_clk` 32.5 / 31.6 / 31.7 ps at SS / TT / FF, `core_clk` 25.9 / 25.3 / 25.3 ps; clock slew 33.8 ps at TT, pass | `runs/029_slice_useful_skew.rst` |
@@ -125,11 +133,14 @@ from synthesis to GDS with its ECO stages, the hand-off views (`make handoff`),
 release 1.0 with its record, and **the slice, `SIGNOFF PASS`** on the build of
 `runs/029_slice_useful_skew.rst` (its own checks pass there but unit C),
 built again from a clean checkout with the same figures in
-`runs/031_clean_checkout.rst`. The top has not been built to sign-off from a
-clean checkout: in `031` it was the same database as `029`'s through its Vt
-ECO when the record was written.
+`runs/031_clean_checkout.rst`. The top was built to sign-off from a clean
+checkout in runs `031` and `032` (one `make signoff`, split by a stop between
+two commits that change no input of a stage that had ended), with every
+figure of `029` and `SIGNOFF OPEN` on slew alone
+(`runs/032_top_signoff.rst`).
 
-Open, each with its figure in `signoff/pending` (from `runs/029_slice_useful_skew.rst`):
+Open, each with its figure in `signoff/pending` (from `runs/029_slice_useful_skew.rst`; the same figures
+on the clean rebuild of `runs/032_top_signoff.rst`):
 
 - Top slew: 37 pins over the 320 ps limit at SS, 4 at TT and 3 at FF. 30 are
   first loads of tap inputs, whose ports lie under the slices with no site
@@ -185,18 +196,13 @@ Open, each with its figure in `signoff/pending` (from `runs/029_slice_useful_ske
   into their columns' regions (commit `5c4fcd7`, taken back) gave +6.4 ps at
   global route, but that build's `fabric_clk` port registers spread to +101 ps
   from their mean after `eco_fix`, for a cause not yet known (`026`).
-- `make signoff` in `029` ended with 21 steps passed and 7 failed, counting
-  the slice's steps that were run by hand into the same list: the slice's
-  first sign-off (on its own pending row, removed since; the second run on
-  the same build passed), both levels' unit C, flat timing at SS, the top's
-  stage margins and the top's clock reports at SS and FF. The slice's
-  sign-off and own checks were run again by hand after `eco_close`, and the
-  top's sign-off passed `record` on figures renewed with `--only
-  placement,routing --record` on the same build.
-- `029`'s build is not from an empty folder: the slice's stages through its
-  `eco_fix` are those of `028`, whose inputs did not change, and the slice's
-  views did not change with `eco_close` (the same MD5 sums), so the top that
-  had started on them stands.
+- `make signoff` in `032` ended with 22 steps passed and 6 failed, each
+  failure on its row in `signoff/pending`: both levels' unit C, flat timing
+  at SS, the top's stage margins and the top's clock reports at SS and FF.
+  Its build is from an empty folder, but in two calls of `make signoff`
+  (`031` at `094dd02`, stopped in the top's `eco_fix`, and `032` at
+  `e5ea517`, which ran the slice's sign-off and checks again); the slice's
+  steps up to its views ran in `031` only.
 - The slice is about 65,000 cells against the limits' 44,000, because the event
   queue that the rated burst needs is held in flops (the specification gives the
   derivation); the block comes to about 290,000 instances rather than 102,000.
